@@ -1,22 +1,11 @@
 // GMP decoder for 32 tributaries
 //
-// Server block j of a period (1 to P, P = 952 x slots) is data when (j x Cm) mod P < Cm. A block
-// with rank k among the blocks of its tributary in one cycle is data when (a + (k x Cm mod P)) mod P
-// < Cm, where a is the tributary's accumulator at the start of the cycle. k x Cm mod P does not
-// depend on a, so only one modular addition per lane remains in the loop, and the result of the
-// tributary's last block is the new accumulator.
-// Stages, counted from the labelled block of stage 2 of the slot demultiplexer:
-//   3  rank and last block of each tributary, Cm and slot count of each lane's tributary
-//   4  k x Cm and P = 952 x slots
-//   5  subtract 4P
-//   6  subtract 2P
-//   7  subtract P, giving m = k x Cm mod P
-//   8  accumulator of each lane's tributary, matches against the two groups ahead, P + Cm
-//   9  a from the accumulator or forwarded, new accumulator (a + m) mod P, data flag
-//  10  accumulator write (outside the data path)
-// Stage 9 is registered in the south output register together with the data of the block.
-// The new Cm of each tributary is taken from the framers' JC reports one lane per cycle, in lane
-// order, and becomes active at the next period start (OMFI 0, row 0).
+// A block of rank k among the blocks of its tributary in one cycle is data when (a + m) mod P < Cm,
+// with a the tributary's accumulator before the cycle and m = k x Cm mod P, formed per lane in
+// stages 4 to 6 from the Cm and slot count selected in stage 3. In stage 7 each lane forms
+// (a + m) mod P itself, and the last lane of a tributary writes it back in stage 8, so the
+// tributary state needs no adders of its own. The value a is read in stage 6 and takes the
+// writes of the two younger cycles from the stage 8 lane registers, by bypass and by forwarding.
 
 module dmx_gmp_decode (
   input  logic           clk,
@@ -80,6 +69,21 @@ module dmx_gmp_decode (
     end
   end
 
+  // Selections are written as AND-OR trees, because an indexed part-select becomes a shifter.
+  logic [17:0] report_select;
+  logic [7:0]  limit_slots;
+
+  always_comb begin
+    report_select = '0;
+    for (int j = 0; j < LANES; j++) begin
+      report_select = report_select | (report_cm[j] & {18{report_lane == 3'(j)}});
+    end
+    limit_slots = '0;
+    for (int t = 0; t < TRIBS; t++) begin
+      limit_slots = limit_slots | (trib_slots[8*t +: 8] & {8{check_entry[4:0] == 5'(t)}});
+    end
+  end
+
   assign lookup_lane = report_lane;
   assign lookup_slot = report_omfi;
 
@@ -109,27 +113,16 @@ module dmx_gmp_decode (
       report_ok   <= jc_ok;
       report_omfi <= jc_omfi;
     end
-    check_cm    <= report_cm[report_lane];
+    check_cm    <= report_select;
     check_ok    <= report_ok[report_lane];
     check_entry <= lookup_entry;
     limit_cm    <= check_cm;
     limit_ok    <= check_ok;
     limit_trib  <= check_entry[4:0];
-    limit_p     <= 18'(trib_slots[8*check_entry[4:0] +: 8] * 10'd952);
+    limit_p     <= 18'(limit_slots * 10'd952);
     write_trib  <= limit_trib;
     write_cm    <= limit_cm;
   end
-
-  // Stage 2 to 3: rank, Cm and slot count per lane
-  // Cm becomes active while the period-start block passes here, so later blocks see the new value.
-  // A tributary without an active Cm keeps Cm = 0, which marks each of its blocks as stuff.
-  logic [LANES-1:0]       s3_carries;
-  logic [LANES-1:0][4:0]  s3_trib;
-  logic [LANES-1:0][3:0]  s3_rank;
-  logic [LANES-1:0]       s3_last;
-  logic [LANES-1:0][17:0] s3_cm;
-  logic [LANES-1:0][7:0]  s3_slots;
-  logic                   s3_period_start;
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
@@ -147,12 +140,26 @@ module dmx_gmp_decode (
         end
         cm_next_valid <= '0;
       end
-      if (write_next) begin
-        cm_next[write_trib]       <= write_cm;
-        cm_next_valid[write_trib] <= 1'b1;
+      for (int t = 0; t < TRIBS; t++) begin
+        if (write_next && write_trib == 5'(t)) begin
+          cm_next[t]       <= write_cm;
+          cm_next_valid[t] <= 1'b1;
+        end
       end
     end
   end
+
+  // Stage 3: rank, Cm and slot count per lane
+  // Cm becomes active while the period-start block passes here, so later blocks see the new value.
+  // The valid bit of the active Cm is not carried, because an invalid Cm is always zero and a
+  // zero Cm never marks a block as data.
+  logic [LANES-1:0]       s3_carries;
+  logic [LANES-1:0][4:0]  s3_trib;
+  logic [LANES-1:0][3:0]  s3_rank;
+  logic [LANES-1:0]       s3_last;
+  logic [LANES-1:0][17:0] s3_cm;
+  logic [LANES-1:0][7:0]  s3_slots;
+  logic                   s3_period_start;
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
@@ -161,6 +168,22 @@ module dmx_gmp_decode (
     end else begin
       s3_carries      <= lane_carries;
       s3_period_start <= period_start;
+    end
+  end
+
+  logic [LANES-1:0][17:0] lane_cm;
+  logic [LANES-1:0][7:0]  lane_slots;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      lane_cm[j]    = '0;
+      lane_slots[j] = '0;
+      for (int t = 0; t < TRIBS; t++) begin
+        logic hit;
+        hit           = lane_trib[5*j +: 5] == 5'(t);
+        lane_cm[j]    = lane_cm[j] | (cm_active[t] & {18{hit}});
+        lane_slots[j] = lane_slots[j] | (trib_slots[8*t +: 8] & {8{hit}});
+      end
     end
   end
 
@@ -180,21 +203,22 @@ module dmx_gmp_decode (
           end
         end
       end
-      s3_trib[j]     <= lane_trib[5*j +: 5];
-      s3_rank[j]     <= rank;
-      s3_last[j]     <= last && lane_carries[j];
-      s3_cm[j]       <= cm_active[lane_trib[5*j +: 5]];
-      s3_slots[j]    <= trib_slots[8*lane_trib[5*j +: 5] +: 8];
+      s3_trib[j]  <= lane_trib[5*j +: 5];
+      s3_rank[j]  <= rank;
+      s3_last[j]  <= last && lane_carries[j];
+      s3_cm[j]    <= lane_cm[j];
+      s3_slots[j] <= lane_slots[j];
     end
   end
 
-  // Stage 4: k x Cm and P
+  // Stage 4: k x Cm and P / 8
+  // P = 952 x slots = 8 x 119 x slots, so P is carried without its three low zero bits.
   logic [LANES-1:0]       s4_carries;
   logic [LANES-1:0][4:0]  s4_trib;
   logic [LANES-1:0]       s4_last;
   logic [LANES-1:0][17:0] s4_cm;
   logic [LANES-1:0][20:0] s4_product;
-  logic [LANES-1:0][17:0] s4_p;
+  logic [LANES-1:0][14:0] s4_p;
   logic                   s4_period_start;
 
   always_ff @(posedge clk) begin
@@ -209,22 +233,29 @@ module dmx_gmp_decode (
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
-      s4_trib[j]     <= s3_trib[j];
-      s4_last[j]     <= s3_last[j];
-      s4_cm[j]       <= s3_cm[j];
-      s4_product[j]  <= 21'(s3_cm[j] * s3_rank[j]);
-      s4_p[j]        <= 18'(s3_slots[j] * 10'd952);
+      s4_trib[j]    <= s3_trib[j];
+      s4_last[j]    <= s3_last[j];
+      s4_cm[j]      <= s3_cm[j];
+      if (s3_rank[j][3]) begin
+        s4_product[j] <= {s3_cm[j], 3'b000};
+      end else begin
+        s4_product[j] <= (s3_rank[j][0] ? 21'(s3_cm[j]) : 21'd0)
+                       + (s3_rank[j][1] ? 21'({s3_cm[j], 1'b0}) : 21'd0)
+                       + (s3_rank[j][2] ? 21'({s3_cm[j], 2'b00}) : 21'd0);
+      end
+      s4_p[j]       <= 15'({s3_slots[j], 7'd0}) - 15'({s3_slots[j], 3'd0}) - 15'(s3_slots[j]);
     end
   end
 
   // Stages 5 to 7: reduce k x Cm modulo P
-  // Cm <= P and k <= 8 keep the product below 8P unless Cm = P, where the remainder is 0.
+  // Cm <= P and k <= 8 keep the product below 8P unless Cm = P, where the remainder is 0. Each
+  // step compares and subtracts only the bits above the zero bits of 4P, 2P or P.
   logic [LANES-1:0]       s5_carries;
   logic [LANES-1:0][4:0]  s5_trib;
   logic [LANES-1:0]       s5_last;
   logic [LANES-1:0][17:0] s5_cm;
   logic [LANES-1:0][20:0] s5_rest;
-  logic [LANES-1:0][17:0] s5_p;
+  logic [LANES-1:0][14:0] s5_p;
   logic [LANES-1:0]       s5_full;
   logic                   s5_period_start;
 
@@ -233,7 +264,7 @@ module dmx_gmp_decode (
   logic [LANES-1:0]       s6_last;
   logic [LANES-1:0][17:0] s6_cm;
   logic [LANES-1:0][20:0] s6_rest;
-  logic [LANES-1:0][17:0] s6_p;
+  logic [LANES-1:0][14:0] s6_p;
   logic [LANES-1:0]       s6_full;
   logic                   s6_period_start;
 
@@ -242,7 +273,7 @@ module dmx_gmp_decode (
   logic [LANES-1:0]       s7_last;
   logic [LANES-1:0][17:0] s7_cm;
   logic [LANES-1:0][17:0] s7_m;
-  logic [LANES-1:0][17:0] s7_p;
+  logic [LANES-1:0][14:0] s7_p;
   logic                   s7_period_start;
 
   always_ff @(posedge clk) begin
@@ -265,163 +296,157 @@ module dmx_gmp_decode (
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
-      logic [20:0] four_p;
-      logic [20:0] two_p;
-      logic [20:0] one_p;
-      four_p = {1'b0, s4_p[j], 2'b00};
-      two_p  = {2'b00, s5_p[j], 1'b0};
-      one_p  = {3'b000, s6_p[j]};
+      logic [16:0] four_p_rest;
+      logic [17:0] two_p_rest;
+      logic [18:0] one_p_rest;
+      four_p_rest = {1'b0, s4_product[j][20:5]} - {2'b00, s4_p[j]};
+      two_p_rest  = {1'b0, s5_rest[j][20:4]} - {3'b000, s5_p[j]};
+      one_p_rest  = {1'b0, s6_rest[j][20:3]} - {4'b0000, s6_p[j]};
 
-      s5_trib[j]     <= s4_trib[j];
-      s5_last[j]     <= s4_last[j];
-      s5_cm[j]       <= s4_cm[j];
-      s5_p[j]        <= s4_p[j];
-      s5_full[j]     <= (s4_cm[j] == s4_p[j]);
-      s5_rest[j]     <= (s4_product[j] >= four_p) ? s4_product[j] - four_p : s4_product[j];
+      s5_trib[j] <= s4_trib[j];
+      s5_last[j] <= s4_last[j];
+      s5_cm[j]   <= s4_cm[j];
+      s5_p[j]    <= s4_p[j];
+      s5_full[j] <= (s4_cm[j] == {s4_p[j], 3'b000});
+      if (four_p_rest[16]) begin
+        s5_rest[j] <= s4_product[j];
+      end else begin
+        s5_rest[j] <= {four_p_rest[15:0], s4_product[j][4:0]};
+      end
 
-      s6_trib[j]     <= s5_trib[j];
-      s6_last[j]     <= s5_last[j];
-      s6_cm[j]       <= s5_cm[j];
-      s6_p[j]        <= s5_p[j];
-      s6_full[j]     <= s5_full[j];
-      s6_rest[j]     <= (s5_rest[j] >= two_p) ? s5_rest[j] - two_p : s5_rest[j];
+      s6_trib[j] <= s5_trib[j];
+      s6_last[j] <= s5_last[j];
+      s6_cm[j]   <= s5_cm[j];
+      s6_p[j]    <= s5_p[j];
+      s6_full[j] <= s5_full[j];
+      if (two_p_rest[17]) begin
+        s6_rest[j] <= s5_rest[j];
+      end else begin
+        s6_rest[j] <= {two_p_rest[16:0], s5_rest[j][3:0]};
+      end
 
-      s7_trib[j]     <= s6_trib[j];
-      s7_last[j]     <= s6_last[j];
-      s7_cm[j]       <= s6_cm[j];
-      s7_p[j]        <= s6_p[j];
+      s7_trib[j] <= s6_trib[j];
+      s7_last[j] <= s6_last[j];
+      s7_cm[j]   <= s6_cm[j];
+      s7_p[j]    <= s6_p[j];
       if (s6_full[j]) begin
         s7_m[j] <= '0;
-      end else if (s6_rest[j] >= one_p) begin
-        s7_m[j] <= 18'(s6_rest[j] - one_p);
-      end else begin
+      end else if (one_p_rest[18]) begin
         s7_m[j] <= s6_rest[j][17:0];
+      end else begin
+        s7_m[j] <= {one_p_rest[14:0], s6_rest[j][2:0]};
       end
     end
   end
 
-  // Stage 8: accumulator read and forwarding matches
-  // The accumulators are written from the stage 9 results one cycle later, so the value read here
-  // misses the two groups ahead. Stage 9 takes a tributary's value from those groups instead when
-  // one of them holds its last block, or 0 when one of them was the period start.
-  logic [TRIBS-1:0][17:0] accumulator;
-  logic [LANES-1:0]       s8_carries;
-  logic [LANES-1:0][4:0]  s8_trib;
-  logic [LANES-1:0]       s8_last;
-  logic [LANES-1:0][17:0] s8_a;
-  logic [LANES-1:0][17:0] s8_m;
-  logic [LANES-1:0][17:0] s8_cm;
-  logic [LANES-1:0][17:0] s8_p;
-  logic [LANES-1:0][18:0] s8_p_cm;
-  logic [LANES-1:0][7:0]  s8_match_near;
-  logic [LANES-1:0][7:0]  s8_match_far;
-  logic                   s8_period_start;
-  logic                   s8_zero_near;
-  logic                   s8_zero_far;
+  // Stages 6 to 8: accumulators
+  // A lane in stage 7 forms (a + m) mod P, and the last lane of each tributary writes it to the
+  // accumulator in stage 8. The stage 6 read misses the write of the cycle in stage 8 and the
+  // stage 7 value misses the one in stage 8 a cycle later, so both take it from the stage 8 lane
+  // registers. A period start clears every accumulator for the cycles behind it and drops its
+  // own write.
+  logic [TRIBS-1:0][17:0]            accumulator;
+  logic [LANES-1:0][17:0]            s7_a;
+  logic [LANES-1:0][LANES-1:0]       s7_forward;
+  logic [LANES-1:0]                  s8_carries;
+  logic [LANES-1:0][4:0]             s8_trib;
+  logic [LANES-1:0]                  s8_last;
+  logic [LANES-1:0][17:0]            s8_cm;
+  logic [LANES-1:0][18:0]            s8_sum;
+  logic                              s8_period_start;
 
-  logic [LANES-1:0][17:0] near_value;
-  logic [LANES-1:0][4:0]  near_trib;
-  logic [LANES-1:0]       near_last;
-  logic                   near_period_start;
-  logic [LANES-1:0][17:0] far_value;
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LANES; j++) begin
+      logic [17:0] stored;
+      logic [17:0] bypass;
+      logic        bypass_hit;
+      stored     = '0;
+      bypass     = '0;
+      bypass_hit = 1'b0;
+      for (int t = 0; t < TRIBS; t++) begin
+        stored = stored | (accumulator[t] & {18{s6_trib[j] == 5'(t)}});
+      end
+      for (int i = 0; i < LANES; i++) begin
+        logic hit;
+        hit        = s8_carries[i] && s8_last[i] && s8_trib[i] == s6_trib[j];
+        bypass_hit = bypass_hit | hit;
+        bypass     = bypass | (s8_sum[i][17:0] & {18{hit}});
+        s7_forward[j][i] <= s7_carries[i] && s7_last[i] && s7_trib[i] == s6_trib[j];
+      end
+      if (s8_period_start) begin
+        s7_a[j] <= '0;
+      end else if (bypass_hit) begin
+        s7_a[j] <= bypass;
+      end else begin
+        s7_a[j] <= stored;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || clear) begin
       s8_carries      <= '0;
-      s8_last         <= '0;
       s8_period_start <= 1'b0;
-      s8_zero_near    <= 1'b0;
-      s8_zero_far     <= 1'b0;
-      s8_match_near   <= '0;
-      s8_match_far    <= '0;
     end else begin
       s8_carries      <= s7_carries;
-      s8_last         <= s7_last;
       s8_period_start <= s7_period_start;
-      s8_zero_near    <= s8_period_start;
-      s8_zero_far     <= near_period_start;
-      for (int j = 0; j < LANES; j++) begin
-        for (int i = 0; i < LANES; i++) begin
-          s8_match_near[j][i] <= s8_last[i] && (s8_trib[i] == s7_trib[j]);
-          s8_match_far[j][i]  <= near_last[i] && (near_trib[i] == s7_trib[j]);
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < LANES; j++) begin
-      s8_trib[j]     <= s7_trib[j];
-      s8_a[j]        <= accumulator[s7_trib[j]];
-      s8_m[j]        <= s7_m[j];
-      s8_cm[j]       <= s7_cm[j];
-      s8_p[j]        <= s7_p[j];
-      s8_p_cm[j]     <= {1'b0, s7_p[j]} + {1'b0, s7_cm[j]};
+      logic [17:0] a;
+      logic [18:0] sum;
+      logic [19:0] wrapped;
+      a = (|s7_forward[j]) ? 18'd0 : s7_a[j];
+      for (int i = 0; i < LANES; i++) begin
+        a = a | (s8_sum[i][17:0] & {18{s7_forward[j][i]}});
+      end
+      if (s8_period_start) begin
+        a = '0;
+      end
+      sum     = {1'b0, a} + {1'b0, s7_m[j]};
+      wrapped = {1'b0, a} + {2'b00, s7_m[j]} - {2'b00, s7_p[j], 3'b000};
+
+      s8_trib[j] <= s7_trib[j];
+      s8_last[j] <= s7_last[j];
+      s8_cm[j]   <= s7_cm[j];
+      s8_sum[j]  <= wrapped[19] ? sum : wrapped[18:0];
     end
   end
 
-  // Stage 9: new accumulator and data flag
-  // With u = a + m < 2P, u mod P < Cm is u < Cm when u < P and u < P + Cm otherwise.
   always_ff @(posedge clk) begin
-    if (reset || clear) begin
-      lane_data         <= '0;
-      lane_trib_out     <= '0;
-      near_last         <= '0;
-      near_period_start <= 1'b0;
+    if (reset || clear || s8_period_start) begin
+      accumulator <= '0;
     end else begin
-      near_last         <= s8_last;
-      near_period_start <= s8_period_start;
-      for (int j = 0; j < LANES; j++) begin
-        logic [17:0] start;
-        logic [18:0] sum;
-        logic [19:0] wrapped;
-        logic        below_p;
-        logic        below_cm;
-        logic        below_p_cm;
-        start = s8_a[j];
-        if (s8_zero_near) begin
-          start = '0;
-        end else if (|s8_match_near[j]) begin
-          start = '0;
-          for (int i = 0; i < LANES; i++) begin
-            start = start | (s8_match_near[j][i] ? near_value[i] : 18'd0);
-          end
-        end else if (s8_zero_far) begin
-          start = '0;
-        end else if (|s8_match_far[j]) begin
-          start = '0;
-          for (int i = 0; i < LANES; i++) begin
-            start = start | (s8_match_far[j][i] ? far_value[i] : 18'd0);
-          end
+      for (int t = 0; t < TRIBS; t++) begin
+        logic        write;
+        logic [17:0] value;
+        write = 1'b0;
+        value = '0;
+        for (int j = 0; j < LANES; j++) begin
+          logic hit;
+          hit   = s8_carries[j] && s8_last[j] && s8_trib[j] == 5'(t);
+          write = write | hit;
+          value = value | (s8_sum[j][17:0] & {18{hit}});
         end
-        sum        = {1'b0, start} + {1'b0, s8_m[j]};
-        wrapped    = {1'b0, sum} - {2'b00, s8_p[j]};
-        below_p    = wrapped[19];
-        below_cm   = sum < {1'b0, s8_cm[j]};
-        below_p_cm = sum < s8_p_cm[j];
-        near_value[j] <= below_p ? sum[17:0] : wrapped[17:0];
-        lane_data[j]  <= s8_carries[j] && (below_p ? below_cm : below_p_cm);
-        lane_trib_out[5*j +: 5] <= s8_carries[j] ? s8_trib[j] : 5'd0;
+        if (write) begin
+          accumulator[t] <= value;
+        end
       end
     end
   end
 
+  // Stage 9: data flag
+  // The sum is (a + m) mod P while a and m are below P, and it is compared in full otherwise.
   always_ff @(posedge clk) begin
-    near_trib <= s8_trib;
-    far_value <= near_value;
-  end
-
-  // Accumulator write from the stage 9 results
-  always_ff @(posedge clk) begin
-    if (reset || clear || near_period_start) begin
-      accumulator <= '0;
+    if (reset || clear) begin
+      lane_data     <= '0;
+      lane_trib_out <= '0;
     end else begin
-      for (int t = 0; t < TRIBS; t++) begin
-        for (int i = 0; i < LANES; i++) begin
-          if (near_last[i] && near_trib[i] == 5'(t)) begin
-            accumulator[t] <= near_value[i];
-          end
-        end
+      for (int j = 0; j < LANES; j++) begin
+        lane_trib_out[5*j +: 5] <= s8_carries[j] ? s8_trib[j] : 5'd0;
+        lane_data[j]            <= s8_carries[j] && (s8_sum[j] < {1'b0, s8_cm[j]});
       end
     end
   end
