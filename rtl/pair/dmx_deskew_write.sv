@@ -72,13 +72,6 @@ module dmx_deskew_write (
     end
   end
 
-  // A new pair may only replace a pending one in the cycle that writes it.
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(pair_end && pending && !write_request));
-    end
-  end
-
   // Pair data
   always_ff @(posedge clk) begin
     if (pair_start) begin

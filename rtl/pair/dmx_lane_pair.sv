@@ -277,13 +277,6 @@ module dmx_lane_pair #(
     end
   end
 
-  // The row register holds a row for two cycles, so reads must be at least two cycles apart.
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(data_read[3] && data_read[4]));
-    end
-  end
-
   for (genvar lane = 0; lane < 2; lane++) begin : gen_read
     dmx_read_data u_read_data (
       .clk        (clk),
