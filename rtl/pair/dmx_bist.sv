@@ -11,6 +11,7 @@ module dmx_bist (
   input  logic         start,
   input  logic [511:0] read_rows,
   output logic         select,
+  output logic         select_next,
   output logic         ce,
   output logic         we,
   output logic [7:0]   addr,
@@ -35,6 +36,17 @@ module dmx_bist (
   assign descending = element == 3'd3 || element == 3'd4;
   assign issuing = select && element != DRAIN;
   assign operation_write = element == 3'd0 || second;
+
+  // Next select, registered again in every collar
+  always_comb begin
+    if (reset) begin
+      select_next = 1'b0;
+    end else if (!select) begin
+      select_next = start;
+    end else begin
+      select_next = !(element == DRAIN && count == DRAIN_CYCLES - 1'b1);
+    end
+  end
 
   // Sequencer
   always_ff @(posedge clk) begin

@@ -56,6 +56,19 @@ module dmx_lane_pair #(
     end
   end
 
+  // Memory phase
+  // The phase alternates in every cycle, so the port's value one cycle ago, inverted, is this
+  // cycle's phase. The write and read selects then start from a flop here rather than from a
+  // port that arrives half a period late and fans out to every collar.
+  logic phase_q;
+  logic memory_phase;
+
+  always_ff @(posedge clk) begin
+    phase_q <= mem_phase;
+  end
+
+  assign memory_phase = !phase_q;
+
   // Lanes
   logic [1:0]        write_request;
   logic [1:0][7:0]   write_row;
@@ -74,7 +87,7 @@ module dmx_lane_pair #(
       .reset         (reset),
       .in_valid      (lane_valid_q[lane]),
       .in_word       (lane_data_q[128 * lane +: 128]),
-      .mem_phase     (mem_phase),
+      .mem_phase     (memory_phase),
       .write_request (write_request[lane]),
       .write_row     (write_row[lane]),
       .write_data    (write_data[lane]),
@@ -91,15 +104,16 @@ module dmx_lane_pair #(
   logic [1:0]      memory_ce;
   logic [1:0][7:0] memory_addr;
 
-  assign read_request = mem_phase && rd_en;
+  assign read_request = memory_phase && rd_en;
 
   for (genvar lane = 0; lane < 2; lane++) begin : gen_request
     assign memory_ce[lane] = read_request || write_request[lane];
-    assign memory_addr[lane] = mem_phase ? rd_addr : write_row[lane];
+    assign memory_addr[lane] = memory_phase ? rd_addr : write_row[lane];
   end
 
   // BIST controller
   logic              bist_select;
+  logic              bist_select_next;
   logic              bist_ce;
   logic              bist_we;
   logic [7:0]        bist_addr;
@@ -118,6 +132,7 @@ module dmx_lane_pair #(
     .start     (bist_start_q),
     .read_rows (read_rows),
     .select    (bist_select),
+    .select_next (bist_select_next),
     .ce        (bist_ce),
     .we        (bist_we),
     .addr      (bist_addr),
@@ -131,7 +146,7 @@ module dmx_lane_pair #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .bist_select (bist_select),
+    .bist_select_next (bist_select_next),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
@@ -147,7 +162,7 @@ module dmx_lane_pair #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .bist_select (bist_select),
+    .bist_select_next (bist_select_next),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
@@ -163,7 +178,7 @@ module dmx_lane_pair #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .bist_select (bist_select),
+    .bist_select_next (bist_select_next),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
@@ -179,7 +194,7 @@ module dmx_lane_pair #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .bist_select (bist_select),
+    .bist_select_next (bist_select_next),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
@@ -195,7 +210,7 @@ module dmx_lane_pair #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .bist_select (bist_select),
+    .bist_select_next (bist_select_next),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
@@ -211,7 +226,7 @@ module dmx_lane_pair #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .bist_select (bist_select),
+    .bist_select_next (bist_select_next),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
@@ -227,7 +242,7 @@ module dmx_lane_pair #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .bist_select (bist_select),
+    .bist_select_next (bist_select_next),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),
@@ -243,7 +258,7 @@ module dmx_lane_pair #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
-    .bist_select (bist_select),
+    .bist_select_next (bist_select_next),
     .bist_ce     (bist_ce),
     .bist_we     (bist_we),
     .bist_addr   (bist_addr),

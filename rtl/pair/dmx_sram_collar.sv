@@ -2,13 +2,15 @@
 //
 // The select sits ahead of the registers, so nothing but the chip-enable gate lies between a
 // register and the macro. Chip enable is gated with scan_en after its register because in shift
-// that register loads from the chain.
+// that register loads from the chain. Each collar keeps its own copy of the BIST select register,
+// loaded with the controller's next select, so the copy equals the controller's select in every
+// cycle while one flop drives only this collar's 74 multiplexers.
 
 module dmx_sram_collar (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
-  input  logic        bist_select,
+  input  logic        bist_select_next,
   input  logic        bist_ce,
   input  logic        bist_we,
   input  logic [7:0]  bist_addr,
@@ -20,6 +22,7 @@ module dmx_sram_collar (
   output logic [63:0] read_data
 );
 
+  logic        bist_select;
   logic        ce_q;
   logic        we_q;
   logic [7:0]  addr_q;
@@ -27,9 +30,11 @@ module dmx_sram_collar (
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      bist_select <= 1'b0;
       ce_q <= 1'b0;
       we_q <= 1'b0;
     end else begin
+      bist_select <= bist_select_next;
       ce_q <= bist_select ? bist_ce : ce;
       we_q <= bist_select ? bist_we : we;
     end
