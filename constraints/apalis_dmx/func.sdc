@@ -1,0 +1,3 @@
+# Apalis-DMX top, functional mode
+set timing_mode func
+source [file join [file dirname [info script]] apalis_dmx.sdc]
