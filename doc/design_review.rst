@@ -8,8 +8,8 @@ budgets. Each fault below was shown by its failing case, and the plan was then f
 pass over the fixed plan found cases S1 to S5. The specification describes the design with every
 fix in.
 
-The runs named ``+test=...`` are testbench runs. None of the tests or flow runs below has run yet,
-so every entry in the last column is planned.
+The runs named ``+test=...`` are testbench runs, and the flow runs are listed in the runs table.
+An entry marked passed has run on the design as it stands; one marked planned has not run yet.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -28,7 +28,7 @@ so every entry in the last column is planned.
      - serious
      - Lanes report their linear position in the multiframe, and the read control compares
        positions as signed differences modulo 1,315,840.
-     - ``+test=mfas_wrap`` (planned)
+     - ``+test=mfas_wrap`` (passed)
    * - R2
      - Numbering all 5125 payload blocks of a FlexO frame into slots ignored the OTUC frame
        inside them. About 21 OTUC overhead blocks a frame went out as tributary data, and the slot
@@ -37,7 +37,7 @@ so every entry in the last column is planned.
      - serious
      - An OTUC framer per logical lane finds the OTUC frame after deskew. Slots follow the OPUC row,
        column and OMFI, overhead blocks are not payload, and Cm comes from the OPUC overhead.
-     - ``+test=otuc_gmp`` (planned)
+     - ``+test=otuc_gmp`` (passed)
    * - R3
      - The macros block M1 to M4, so read data crosses the macro columns only in the street
        between the rows. With the word select at the spine-facing strip, 512 wires plus address,
@@ -46,7 +46,7 @@ so every entry in the last column is planned.
      - The word select is in the pin channel, so 128 wires per lane cross. The street is 12 um and
        the partition 131 um tall.
      - global route of the placed partition with no overflow in the street, congestion map kept
-       (planned)
+       (passed, run pair-place-2, 0 overflow on M2 to M5)
    * - R4
      - Chip enable was forced low ahead of its collar register, which is a scan flop. In shift the
        register loads from the chain, so on about half the shift cycles a macro was enabled with a
@@ -64,7 +64,7 @@ so every entry in the last column is planned.
      - A core-in-reset flag, set at once and released after the partitions' reset pipeline, gives
        ERROR responses and ends waiting accesses with ERROR. A four-phase handshake carries
        every access.
-     - ``+test=core_reset``, ``+test=both_resets`` (planned)
+     - ``+test=core_reset``, ``+test=both_resets`` (passed)
    * - R6
      - The macro output is valid only until the next edge and unknown without chip enable. In an
        input gap the write-phase cycle after a read has no write, so a read-data register that
@@ -72,7 +72,7 @@ so every entry in the last column is planned.
      - serious
      - The read-data register is clock-gated, loads only in the cycle after a read and holds the
        row until word 1 is sent.
-     - ``+test=gaps`` (planned)
+     - ``+test=gaps`` (passed)
    * - R7
      - The kit's SRAM model ORs a write into the old word. Rows are reused every 512 words, so
        every read from the second pass returned mixed data, and March C- failed on every macro.
@@ -81,7 +81,7 @@ so every entry in the last column is planned.
        unknown output without chip enable. The testbench and the march and shift simulations use
        it.
      - ``+test=mbist``, in which the march passes and one stuck bit fails exactly its macro
-       (planned)
+       (passed)
    * - R8
      - Eight macros at 4 mW in one partition come to about 1.8 W/mm2 before any logic. At that
        density, with bumps 50 um apart, the macros alone were estimated to use up a 1.5% top share
@@ -103,7 +103,7 @@ so every entry in the last column is planned.
        others.
      - minor
      - A retiming register, if ever added, goes into all four return paths and the side pipeline.
-     - latency and lane alignment checks in ``+test=workload`` (planned)
+     - latency and lane alignment checks in ``+test=workload`` (passed)
    * - S1
      - After a lane lost and regained multiframe lock in mid-traffic, the deskew could go on from
        its old read position and read rows that the lane had not yet written, and mark them as
@@ -111,7 +111,7 @@ so every entry in the last column is planned.
      - serious
      - Every start takes the read position as the largest write position of all lanes, so every
        row read was written after the start. The OTUC, Cm and GMP state is cleared when RUN ends.
-     - ``+test=relock`` (planned)
+     - ``+test=relock`` (passed)
    * - S2
      - The port budgets left out the clock insertion delay from the ``clk`` pin. The south output
        setup and the lane input hold would fail by about that delay.
@@ -132,7 +132,7 @@ so every entry in the last column is planned.
      - serious
      - The front end uses ``hresetn`` directly as a synchronous reset, as AHB-Lite releases it
        synchronously to ``hclk``, and takes a transfer in the first cycle after release.
-     - ``+test=ahb_reset`` (planned)
+     - ``+test=ahb_reset`` (passed)
    * - S5
      - The core-in-reset flag reached the running ``hclk`` logic through its asynchronous
        assertion, so a flop could go metastable. A read-data holding register that took the core
@@ -140,4 +140,4 @@ so every entry in the last column is planned.
      - serious
      - The flag enters ``hclk`` through a two-flop synchronizer for both edges, and the holding
        register has no reset.
-     - ``+test=core_reset``, with the reset in each cycle of an access (planned)
+     - ``+test=core_reset``, with the reset in each cycle of an access (passed)

@@ -84,8 +84,9 @@ first 48 of these bits::
    0101100101 0101100101 0101100101 0101100101 01001001  =  48'h5956_5595_6549
 
 The bit string is the definition, and the hex value follows from it. The rest of the marker area
-and the PAD carry nothing the design uses. The testbench fills the rest of the markers by the same
-interleave and the PAD with zeros.
+and the PAD carry nothing the design uses. The testbench fills the rest of the marker area with
+pseudo-random bits, because the marker table beyond the common bytes is not needed here, and the
+PAD with zeros.
 
 Bit offset
 ----------
@@ -316,6 +317,12 @@ phases. Macros are single-port, so lanes write only in write-phase cycles and th
 in read-phase cycles. The read address register is duplicated per side, with the west copy driving
 ``u_pair_0`` and ``u_pair_1`` and the east copy ``u_pair_2`` and ``u_pair_3``.
 
+Each partition registers ``mem_phase`` at its pin and uses the inverted register as the phase of
+the current cycle, which is exact because the phase alternates in every cycle. The address and
+enable selects of all eight collars then start from a flop inside the partition rather than from a
+port that arrives half a period late. The one cycle after reset in which the register still holds
+the reset value has no pending pair and no read, so nothing depends on it.
+
 .. _deskew-read:
 
 Deskew read control (``dmx_deskew_read``)
@@ -506,8 +513,11 @@ operation per cycle:
 
 The data background is all zeros and all ones on 64 bits. The read data is compared at the
 read-data register after the read latency, and a mismatch sets the macro's fail bit, which holds
-until the next start. The BIST select of the collar multiplexers
-is a flop in the controller. A start while the controller is busy is ignored.
+until the next start. The BIST select is a flop in the
+controller, and every collar keeps its own copy, loaded with the controller's next select, so
+that the copy equals the controller's select in every cycle while each flop drives only its own
+collar's 74 multiplexers. The first placement showed the single select flop 83 ps short at
+global route. A start while the controller is busy is ignored.
 
 The spine's BIST interface turns a write of 1 to ``BIST_CTRL`` into one ``bist_start`` pulse to
 all four partitions. It reports busy when any controller is busy, done when all four are done,
@@ -671,22 +681,33 @@ overridden. If the partition stays off 24,000 cells at either end of the range, 
 is corrected here, and nothing is padded or cut. Below 128 the frame search takes longer to lock,
 as given under frame search.
 
-.. list-table:: Measured cell counts (filled in at the first synthesis)
+.. list-table:: Measured cell counts
    :header-rows: 1
    :widths: 30 20 20 30
 
    * - level
      - ``SEARCH_WIDTH``
-     - placed cells
+     - cells
      - run
    * - ``dmx_lane_pair``
-     - to be measured
-     - to be measured
-     - to be measured
-   * - ``apalis_dmx``
-     - to be measured
-     - to be measured
-     - to be measured
+     - 128
+     - 23,646 synthesized, 25,651 placed with 2,779 taps
+     - pair-place-2
+   * - ``dmx_lane_pair``, scratch
+     - 128 / 64 / 32
+     - 23,696 / 23,307 / 22,542 synthesized
+     - pair-width
+   * - spine (top with the partitions as black boxes)
+     - 
+     - see the runs table
+     - top-synth
+
+The frame search is a smaller share of the partition than planned, so the synthesized count moves
+little with ``SEARCH_WIDTH``, and 128 comes nearest 24,000 placed cells. It is the default.
+The placed partition has 22,872 cells besides its taps, close to the plan, so the planned size
+stands. The spine is far above its planned 19,000 cells, mainly in the GMP decoder, whose eight
+lanes each select the state of any of the 32 tributaries (see the runs table and the open items
+in the README).
 
 Floorplan
 =========

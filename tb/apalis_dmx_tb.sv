@@ -436,6 +436,14 @@ module apalis_dmx_tb;
     end
   endtask
 
+  // Bit offsets differ from run to run, so that the runs together lock at 44 offsets in each lane
+  // of a pair: 32j + 3r for even lane 2j and 32j + 16 + 3r for odd lane 2j + 1, in run r.
+  function automatic void spread_offsets(input int run);
+    for (int lane = 0; lane < 8; lane++) begin
+      setup[SETUP_LANES + lane][15:8] = 8'((32 * (lane / 2) + 16 * (lane % 2) + 3 * run) % 128);
+    end
+  endfunction
+
   // Waits until the output has passed a position
   task automatic wait_position(input longint position, input string what);
     while (!(u_scoreboard.synced && u_scoreboard.expected_position >= position)) begin
@@ -487,6 +495,48 @@ module apalis_dmx_tb;
 
   task automatic check_alarm(input logic [4:0] expected, input logic [4:0] mask, input string what);
     reg_expect(ALARM, 32'(mask), 32'(expected), what);
+  endtask
+
+  // Faults on the stream of one input lane
+  int fault_count;
+
+  function automatic void add_fault(input int kind, input int lane, input longint first, input longint last);
+    if (fault_count == FAULTS) begin
+      tb_error("too many faults");
+      return;
+    end
+    fault_iid[fault_count] = lane_iid(lane);
+    fault_first[fault_count] = first;
+    fault_last[fault_count] = last;
+    fault_kind[fault_count] = kind;
+    fault_count++;
+  endfunction
+
+  // The pattern at a search offset of the window whose upper half holds word `word` of a frame.
+  // That input word starts lane_offset bits before the aligned word.
+  function automatic void add_extra_fas(input int lane, input longint frame, input int word, input int offset);
+    longint first;
+    first = (frame * FRAME_WORDS + longint'(word)) * 128 - longint'(lane_offset(lane)) + longint'(offset);
+    add_fault(EXTRA_FAS, lane, first, first);
+  endfunction
+
+  function automatic longint lane_frame(input int lane);
+    return next_position[lane] / FRAME_WORDS;
+  endfunction
+
+  // STATUS lock bits of one lane in the middle of one of its frames
+  task automatic expect_lane_lock(input int lane, input longint frame, input logic frame_lock,
+                                  input logic check_mf, input logic mf_lock, input string what);
+    logic [31:0] data;
+    while (next_position[lane] < frame * FRAME_WORDS + FRAME_WORDS / 2) @(posedge clk);
+    if (next_position[lane] > frame * FRAME_WORDS + FRAME_WORDS / 2 + 100) begin
+      tb_error($sformatf("%s: lane %0d already past the middle of frame %0d", what, lane, frame));
+    end
+    reg_read(STATUS, data);
+    if (data[lane] != frame_lock || (check_mf && data[8 + lane] != mf_lock)) begin
+      tb_error($sformatf("%s: lane %0d frame %0d: STATUS %h, expected frame lock %b%s", what, lane, frame,
+                         data, frame_lock, check_mf ? $sformatf(" and multiframe lock %b", mf_lock) : ""));
+    end
   endtask
 
   // Start of every run: resets, core ready, registers, lanes
@@ -609,22 +659,63 @@ module apalis_dmx_tb;
     check_running("gaps");
   endtask
 
-  // relock: the leading lane loses frame for five frames and regains it in mid-traffic
+  // relock: the leading lane and its pair neighbour lose frame for five frames and hunt through
+  // false patterns, then two other lanes miss MFAS for four and then five frames
   task automatic run_relock();
     longint bad_first;
+    longint bad_last;
     int     locks;
-    bad_first = longint'(setup[SETUP_BAD_FAS][47:24]) * FRAME_WORDS;
+    int     lost [2];
+    int     missing [2];
+    longint first;
+
+    // The lane with the scenario's missing patterns, and the other lane of its pair
+    lost[0] = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (lane_iid(lane) == int'(setup[SETUP_BAD_FAS][55:48])) lost[0] = lane;
+    end
+    lost[1] = lost[0] ^ 1;
+    if (lane_lead(lost[1]) > lane_lead(lost[0])) begin
+      lost[0] = lost[1];
+      lost[1] = lost[1] ^ 1;
+    end
+    bad_first = longint'(setup[SETUP_BAD_FAS][47:24]);
+    bad_last = longint'(setup[SETUP_BAD_FAS][23:0]);
+
+    // Offsets high enough for a false pattern 48 bits or more below the true one
+    setup[SETUP_LANES + lost[0]][15:8] = 8'd100;
+    setup[SETUP_LANES + lost[1]][15:8] = 8'd121;
+
+    // While hunting, offsets 20 and 80 match together and then 80 alone one frame later, so the
+    // lane holds the candidate at 20, moves it to 80 and drops it, and its true pattern comes
+    // in the frame after. A false match below the true offset at the confirming word is ignored.
+    for (int index = 0; index < 2; index++) begin
+      if (index == 1) add_fault(FAS_MISSING, lost[index], bad_first, bad_last);
+      add_extra_fas(lost[index], bad_last, 1000, 20);
+      add_extra_fas(lost[index], bad_last, 1000, 80);
+      add_extra_fas(lost[index], bad_last + 1, 1000, 80);
+      add_extra_fas(lost[index], bad_last + 4, 0, 30);
+    end
+
     bring_up(1'b0);
     start_traffic();
     wait_synced_for(1000);
     check_running("relock");
     restarts_allowed = 1;
-    wait_position(bad_first + 2 * FRAME_WORDS, "corrupted frames");
+    wait_position(bad_first * FRAME_WORDS + 2 * FRAME_WORDS, "corrupted frames");
     check_alarm(5'h00, 5'h1F, "before the lane loses lock");
+    locks = otuc_lock_count;
+
+    // Four misses keep the frame, the fifth loses it, and the hunt takes four more frames
+    for (longint frame = bad_last - 1; frame <= bad_last + 5; frame++) begin
+      for (int index = 0; index < 2; index++) begin
+        expect_lane_lock(lost[index], frame, frame == bad_last - 1 || frame >= bad_last + 4, 1'b1,
+                         frame == bad_last - 1 || frame == bad_last + 5, "missing pattern and hunt");
+      end
+    end
 
     // Output stops when the lane leaves multiframe lock, then starts again after relock
     while (restarts_allowed != 0) @(posedge clk);
-    locks = otuc_lock_count;
     check_alarm(5'h04, 5'h1F, "lane left multiframe lock");
     for (int trib = 0; trib < 32; trib++) begin
       if (active_valid[trib]) tb_error("reference keeps a Cm after the restart");
@@ -633,6 +724,33 @@ module apalis_dmx_tb;
     while (otuc_lock_count == locks) @(posedge clk);
     wait_synced_for(1200);
     check_running("relock");
+
+    // Two lanes of another pair: four frames without pattern and with a wrong MFAS, one good frame,
+    // then five frames of wrong MFAS that end the multiframe lock until two good frames follow
+    missing[0] = (lost[0] + 4) % 8;
+    missing[1] = missing[0] ^ 1;
+    if (lane_lead(missing[1]) > lane_lead(missing[0])) begin
+      missing[1] = missing[0];
+      missing[0] = missing[0] ^ 1;
+    end
+    first = lane_frame(missing[1]) + 2;
+    for (int index = 0; index < 2; index++) begin
+      add_fault(FAS_MISSING, missing[index], first, first + 3);
+      add_fault(MFAS_WRONG, missing[index], first, first + 3);
+      add_fault(MFAS_WRONG, missing[index], first + 5, first + 9);
+    end
+    restarts_allowed = 1;
+    locks = otuc_lock_count;
+    for (longint frame = first; frame <= first + 11; frame++) begin
+      for (int index = 0; index < 2; index++) begin
+        expect_lane_lock(missing[index], frame, 1'b1, 1'b1, frame < first + 9 || frame == first + 11,
+                         "wrong MFAS");
+      end
+    end
+    while (restarts_allowed != 0) @(posedge clk);
+    while (otuc_lock_count == locks) @(posedge clk);
+    wait_synced_for(1200);
+    check_running("relock after the wrong MFAS");
   endtask
 
   // otuc_gmp: OTUC overhead, Cm changes, a failed Cm check and slot-map changes
@@ -889,12 +1007,16 @@ module apalis_dmx_tb;
     start = core_cycle;
     reg_write(BIST_CTRL, 32'h1);
     reg_read(BIST_STATUS, data);
-    if (data[1:0] == 2'b00) begin
-      tb_error("BIST_STATUS after the start shows neither busy nor done");
+    if (data[1:0] != 2'b10) begin
+      tb_error($sformatf("BIST_STATUS %h after the start, expected busy and not done", data));
     end
+    reg_expect(STATUS, 32'hC_0000, 32'h4_0000, "STATUS during the march");
     polls = 0;
     while (!data[0] && polls < 1000) begin
       reg_read(BIST_STATUS, data);
+      if (data[1:0] == 2'b11) begin
+        tb_error("BIST_STATUS shows busy and done together");
+      end
       polls++;
     end
     $display("FIGURE march_cycles %0d", core_cycle - start);
@@ -910,6 +1032,8 @@ module apalis_dmx_tb;
     bring_up(1'b0);
     if ($value$plusargs("stuck_macro=%d", stuck_macro)) begin
       wait_core_ready(100);
+      reg_expect(BIST_STATUS, 32'h3, 32'h0, "BIST_STATUS after reset");
+      run_march(32'h1 << stuck_macro);
       run_march(32'h1 << stuck_macro);
       return;
     end
@@ -962,6 +1086,8 @@ module apalis_dmx_tb;
     cm_rejects = 0;
     reference_locked = 1'b0;
     rst_n_rise_time = 0.0;
+    fault_count = 0;
+    for (int fault = 0; fault < FAULTS; fault++) fault_kind[fault] = NO_FAULT;
     for (int slot = 0; slot < 160; slot++) slot_deadline[slot] = 0;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -974,7 +1100,7 @@ module apalis_dmx_tb;
       "skew_limit":  watchdog_cycles = 25000;
       "mfas_wrap":   watchdog_cycles = 30000;
       "gaps":        watchdog_cycles = 35000;
-      "relock":      watchdog_cycles = 80000;
+      "relock":      watchdog_cycles = 200000;
       "otuc_gmp":    watchdog_cycles = 55000;
       "core_reset":  watchdog_cycles = 45000;
       "ahb_reset":   watchdog_cycles = 25000;
@@ -987,6 +1113,19 @@ module apalis_dmx_tb;
       end
     endcase
     load_scenario(test_name);
+    case (test_name)
+      "workload":    spread_offsets(0);
+      "skew_limit":  spread_offsets(1);
+      "mfas_wrap":   spread_offsets(2);
+      "gaps":        spread_offsets(3);
+      "relock":      spread_offsets(4);
+      "otuc_gmp":    spread_offsets(5);
+      "core_reset":  spread_offsets(6);
+      "ahb_reset":   spread_offsets(7);
+      "both_resets": spread_offsets(8);
+      "mbist":       spread_offsets($test$plusargs("stuck_macro") ? 10 : 9);
+      default: ;
+    endcase
     $display("test %s, clk period %0.6f ns, read start estimate %0d", test_name, clk_period_ns,
              setup[SETUP_READ_ESTIMATE]);
     case (test_name)

@@ -69,6 +69,17 @@ package dmx_tb_pkg;
   longint      first_sync_position;
   int          otuc_lock_count;
 
+  // Faults added by a test on top of the scenario, per instance ID
+  localparam int FAULTS = 16;
+  localparam int NO_FAULT = 0;
+  localparam int FAS_MISSING = 1;           // word 0 of frames first to last
+  localparam int MFAS_WRONG = 2;            // word 10 of frames first to last
+  localparam int EXTRA_FAS = 3;             // the pattern from stream bit first on
+  int          fault_kind [FAULTS];
+  int          fault_iid [FAULTS];
+  longint      fault_first [FAULTS];
+  longint      fault_last [FAULTS];
+
   function automatic void tb_error(input string text);
     errors++;
     if (errors <= 30) begin
@@ -163,8 +174,41 @@ package dmx_tb_pkg;
     return {high, low};
   endfunction
 
-  // Aligned word of FlexO instance iid at an absolute position
+  // Aligned word of FlexO instance iid at an absolute position, with the test's faults
+  // Stream bit b is bit 127 - b % 128 of the word at position b / 128.
   function automatic logic [127:0] flexo_word(input int iid, input longint position);
+    logic [127:0] value;
+    longint       frame;
+    int           index;
+    value = scenario_word(iid, position);
+    frame = position / FRAME_WORDS;
+    index = int'(position % FRAME_WORDS);
+    for (int fault = 0; fault < FAULTS; fault++) begin
+      if (fault_kind[fault] == NO_FAULT || fault_iid[fault] != iid) continue;
+      if (fault_kind[fault] == FAS_MISSING && index == 0 && frame >= fault_first[fault]
+          && frame <= fault_last[fault]) begin
+        value[127:120] = ~value[127:120];
+      end
+      if (fault_kind[fault] == MFAS_WRONG && index == 10 && frame >= fault_first[fault]
+          && frame <= fault_last[fault]) begin
+        value[127:120] = ~value[127:120];
+      end
+      if (fault_kind[fault] == EXTRA_FAS && position * 128 + 127 >= fault_first[fault]
+          && position * 128 < fault_first[fault] + 48) begin
+        for (int bit_index = 0; bit_index < 128; bit_index++) begin
+          longint distance;
+          distance = position * 128 + longint'(bit_index) - fault_first[fault];
+          if (distance >= 0 && distance < 48) begin
+            value[127 - bit_index] = AM_HEAD[79 - int'(distance)];
+          end
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  // Aligned word of the scenario alone
+  function automatic logic [127:0] scenario_word(input int iid, input longint position);
     logic [127:0] value;
     longint       frame;
     int           index;

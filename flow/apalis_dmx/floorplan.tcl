@@ -1,0 +1,126 @@
+# Apalis-DMX top floorplan: four partitions in a row, the spine in the middle, pins and taps
+
+source [file dirname [info script]]/setup.tcl
+
+read_timing_views
+read_physical_views
+read_partition_views
+read_verilog $top_dir/synth.v
+link_design $design
+read_sdc $sdc_file
+apply_dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# outline
+# About 5:1 and one partition high. The die is the core, so pins sit on the row area's edge.
+set die_width [snap 690.0 [expr {8 * $site_width}]]
+set die_height [snap 141.0 [expr {2 * $row_height}]]
+initialize_floorplan -site $place_site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# partitions
+# The west pair is placed R0 and the east pair MY, so every partition's spine-facing pins look at
+# the spine. The edge margin holds the west pins' port buffers; the channels hold repeaters only.
+set master [[ord::get_db] findMaster $partition_master]
+set partition_width [expr {[$master getWidth] / double($dbu)}]
+set partition_height [expr {[$master getHeight] / double($dbu)}]
+set channel [expr {floor(12.0 / $site_width) * $site_width}]
+set edge_margin [snap 6.0 $site_width]
+set partition_y [snap [expr {($die_height - $partition_height) / 2.0}] [expr {2 * $row_height}]]
+
+set partition_x(u_pair_0) $edge_margin
+set partition_x(u_pair_1) [expr {$edge_margin + $partition_width + $channel}]
+set partition_x(u_pair_3) [snap [expr {$die_width - $edge_margin - $partition_width}] $site_width]
+set partition_x(u_pair_2) [expr {$partition_x(u_pair_3) - $channel - $partition_width}]
+foreach {name orientation} {u_pair_0 R0 u_pair_1 R0 u_pair_2 MY u_pair_3 MY} {
+  place_macro -macro_name $name -location [list $partition_x($name) $partition_y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+set spine_west [expr {[[[$block findInst u_pair_1] getBBox] xMax] / double($dbu)}]
+set spine_east [expr {[[[$block findInst u_pair_2] getBBox] xMin] / double($dbu)}]
+puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, spine %.3f um wide between the channels" \
+  $die_width $die_height $partition_width $partition_height [expr {$spine_east - $spine_west - 2 * $channel}]]
+
+# spine region
+# The spine's cells stay between the two channels beside it, so that the channels keep room for the
+# repeaters of the outer partitions' read data. A spine that would fill its span past 70% is
+# left free instead, and the floorplan says so, because the placer cannot spread it inside.
+set spine_cells {}
+set spine_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match "u_spine*" [$inst getName]]} {
+    lappend spine_cells $inst
+    set master [$inst getMaster]
+    set spine_area [expr {$spine_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set spine_span_area [expr {($spine_east - $spine_west - 2 * $channel) * $die_height}]
+set spine_fill [expr {$spine_area / $spine_span_area}]
+puts [format "floorplan: spine cells %.0f um2, %.0f%% of the span between the channels" $spine_area [expr {100 * $spine_fill}]]
+if {$spine_fill <= 0.70} {
+  set region [odb::dbRegion_create $block spine]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region \
+    [expr {round(($spine_west + $channel) * $dbu)}] 0 \
+    [expr {round(($spine_east - $channel) * $dbu)}] [expr {round($die_height * $dbu)}]
+  set group [odb::dbGroup_create $region spine]
+  foreach inst $spine_cells {
+    $group addInst $inst
+  }
+} else {
+  puts "floorplan: WARNING the spine does not fit its span, so it gets no region and spreads into the channels"
+}
+
+# rows and taps
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 2.0 -halo_width_y 2.0
+
+# pins
+# Each lane enters on the north edge over its own partition. The south outputs leave between the
+# two inner partitions, on M5 and M7 because about 1,080 pins share that span. AHB-Lite, clocks,
+# resets and test ports are on the west edge.
+proc bit_names {base low count} {
+  set names {}
+  for {set bit $low} {$bit < $low + $count} {incr bit} {
+    lappend names "$base\[$bit\]"
+  }
+  return $names
+}
+
+foreach name {u_pair_0 u_pair_1 u_pair_2 u_pair_3} index {0 1 2 3} {
+  set box [[$block findInst $name] getBBox]
+  set pins [concat [bit_names lane_data [expr {256 * $index}] 256] [bit_names lane_valid [expr {2 * $index}] 2]]
+  set_io_pin_constraint -pin_names $pins \
+    -region [format "top:%.3f-%.3f" [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+}
+
+set odu_pins [concat [bit_names odu_data 0 1024] [bit_names odu_trib 0 40] [bit_names odu_is_data 0 8] odu_valid]
+set_io_pin_constraint -pin_names $odu_pins -region [format "bottom:%.3f-%.3f" $spine_west $spine_east]
+
+set west_pins [concat clk hclk rst_n hresetn hsel [bit_names haddr 0 12] [bit_names htrans 0 2] hwrite \
+  [bit_names hsize 0 3] [bit_names hwdata 0 32] hready hreadyout hresp [bit_names hrdata 0 32] \
+  scan_en scan_mode [bit_names scan_in 0 24] [bit_names scan_out 0 24]]
+set_io_pin_constraint -pin_names $west_pins -region left:*
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+
+# power grid
+source [file dirname [info script]]/pdn.tcl
+
+# tie cells
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */$tie_low_cell/L] 0]
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */$tie_high_cell/H] 0]
+
+record_settings
+write_db $top_dir/floorplan.odb

@@ -1,0 +1,66 @@
+# Lane-pair global and detailed route on M2 to M5
+
+source [file dirname [info script]]/setup.tcl
+
+read_timing_views
+read_db $block_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_parasitics_estimate
+apply_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+set reports $block_dir/reports
+file mkdir $reports
+
+# global route
+file delete -force $reports/route_congestion.rpt
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/route_groute_timing.txt
+report_tns -max -digits 1 >> $reports/route_groute_timing.txt
+report_worst_slack -min -digits 1 >> $reports/route_groute_timing.txt
+report_tns -min -digits 1 >> $reports/route_groute_timing.txt
+puts "route: global route [exec cat $reports/route_groute_timing.txt | tr "\n" " "]"
+
+# repair on routed parasitics
+# The placement estimate misses the detours around the macro columns, so setup and hold are
+# repaired once more with the global routes, which are then patched incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/route_repair_timing.txt
+report_tns -max -digits 1 >> $reports/route_repair_timing.txt
+report_worst_slack -min -digits 1 >> $reports/route_repair_timing.txt
+report_tns -min -digits 1 >> $reports/route_repair_timing.txt
+puts "route: after repair [exec cat $reports/route_repair_timing.txt | tr "\n" " "]"
+
+# antennas
+# The kit's technology LEF has no antenna rules, so this only records that nothing is found.
+check_antennas -report_file $reports/route_antenna.txt
+
+# fill
+# Fill goes in ahead of detailed routing, so the router sees every cell. Taps stay as placed.
+# Each Vt flavour in the rows needs fill of its own implant.
+set fillers {}
+foreach vt $vt_flavours {
+  foreach cell $fill_cells {
+    lappend fillers [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# detailed route
+# The layers are those of set_routing_layers above (M2 to M5, with M1 for pin access only).
+# The router stops after five passes: some north-edge lane pins on M5 touch the M5 supply
+# straps, and those markers cannot be repaired by routing, so further passes only add time.
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 5 -verbose 1
+write_db $block_dir/route.odb

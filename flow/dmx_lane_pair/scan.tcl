@@ -1,0 +1,157 @@
+# Lane-pair scan insertion: flop swap and six chains stitched by placement
+
+source [file dirname [info script]]/setup.tcl
+
+read_timing_views
+read_db $block_dir/place.odb
+
+# Scan shift leaves scan_en free, so that its repair buffers the enable to every flop.
+read_sdc [file join [file dirname $sdc_file] shift.sdc]
+set_parasitics_estimate
+apply_dont_use
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_count 6
+
+# flop swap
+# OpenROAD's scan_replace fails on this kit and swapMaster needs equal pin lists, so each flop
+# is rebuilt under its own name with the scan twin and its CLK, D and QN nets.
+array set scan_twin {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+}
+set flops {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![info exists scan_twin($master_name)]} {
+    continue
+  }
+  set name [$inst getName]
+  set master [$db findMaster $scan_twin($master_name)]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set connections {}
+  foreach pin {CLK D QN} {
+    lappend connections $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $master $name]
+  $flop setOrient $orient
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  foreach {pin net} $connections {
+    if {$net ne "NULL"} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  lappend flops $flop
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^(DFF|DLL|DHL)} [[$inst getMaster] getName]]} {
+    error "flop [$inst getName] ([[$inst getMaster] getName]) was not swapped"
+  }
+}
+set flop_count [llength $flops]
+puts "scan: $flop_count flops swapped"
+
+# chain order
+# The core is cut into six bands of equal flop count from south to north. Each band is walked
+# in columns 2 um wide from west to east, alternating north and south, so that every hop is
+# short and each chain ends near its scan_out pin on the east edge.
+set column_width [expr {round(2.0 * $dbu)}]
+set by_y {}
+foreach flop $flops {
+  lassign [$flop getLocation] x y
+  lappend by_y [list $flop $x $y]
+}
+set by_y [lsort -integer -index 2 $by_y]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {($chain * $flop_count) / $chain_count}]
+  set last [expr {(($chain + 1) * $flop_count) / $chain_count - 1}]
+  set keyed {}
+  foreach entry [lrange $by_y $first $last] {
+    lassign $entry flop x y
+    set column [expr {$x / $column_width}]
+    set key [expr {$column % 2 == 0 ? $y : -$y}]
+    lappend keyed [list $flop $column $key]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set order {}
+  foreach entry $keyed {
+    lappend order [lindex $entry 0]
+  }
+  lappend chains $order
+}
+
+# stitching
+# SDFH has QN only, so every stage inverts. A chain of even length then delivers scan_in
+# unchanged, and one of odd length gets an inverter in place of its output buffer.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set chain_file [open $block_dir/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $chains $chain]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $order {
+    [$flop findITerm SE] connect $scan_enable
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+      [$flop findITerm QN] connect $previous
+    }
+    puts $chain_file "$chain [$flop getName]"
+  }
+
+  set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver NULL
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "scan_out\[$chain\] has no output cell"
+  }
+  set length [llength $order]
+  set cell [expr {$length % 2 == 0 ? "BUFx2_ASAP7_75t_L" : "INVx2_ASAP7_75t_L"}]
+  set tie_net [[$driver findITerm A] getNet]
+  [$driver findITerm A] disconnect
+  if {[[$driver getMaster] getName] ne $cell} {
+    $driver swapMaster [$db findMaster $cell]
+  }
+  [$driver findITerm A] connect $previous
+  puts "scan: chain $chain, $length flops, output through $cell"
+
+  # The tie cell that held scan_out low goes once nothing else reads it.
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+close $chain_file
+
+# legalization and repair
+# The scan flops are wider than the ones they replace, and scan_en reaches every flop.
+global_connect
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+write_db $block_dir/scan.odb
+
+set reports $block_dir/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/scan_timing.txt
+report_tns -max -digits 1 >> $reports/scan_timing.txt
+utl::redirectFileBegin $reports/scan_area.txt
+report_design_area
+utl::redirectFileEnd

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+#
+# The function checks of both levels run beside the partition's flow to global placement. Every
+# step's log is kept under build/ci, and the last line counts the steps that passed and failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+record() {
+  local name=$1
+  local status=$2
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name (see $out/$name.log)"
+  fi
+}
+
+verdict_ok() {
+  # SIGNOFF PASS, OPEN or PARTIAL is a pass here, FAIL or ERROR is not
+  grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$1"
+}
+
+# Function checks of both levels, in the background
+function_checks="lock,design,bench,mutants"
+(
+  signoff run signoff/dmx_lane_pair.toml --only "$function_checks" -j 3 --out "$out/pair_function" \
+    >"$out/pair_function.log" 2>&1
+) &
+pair_function=$!
+(
+  signoff run signoff/apalis_dmx.toml --only "$function_checks" -j 3 --out "$out/top_function" \
+    >"$out/top_function.log" 2>&1
+) &
+top_function=$!
+
+# Partition flow to global placement with its checks, then legal placement for the checks below
+make ci-pair >"$out/pair_flow.log" 2>&1
+record pair_flow $?
+make place-pair >"$out/pair_place.log" 2>&1
+record pair_place $?
+make top-synth >"$out/top_synth.log" 2>&1
+record top_synth $?
+
+# Early constraint checks on each level
+signoff run signoff/dmx_lane_pair.toml --early build/dmx_lane_pair/place.odb -j 4 --out "$out/pair_early" \
+  >"$out/pair_early.log" 2>&1
+verdict_ok "$out/pair_early.log"
+record pair_early $?
+signoff run signoff/apalis_dmx.toml --early build/apalis_dmx/synth.v -j 4 --out "$out/top_early" \
+  >"$out/top_early.log" 2>&1
+verdict_ok "$out/top_early.log"
+record top_early $?
+
+# Floorplan and scan targets, and the checker's own failure on a bad input
+python3 scripts/check_floorplan.py dmx_lane_pair build/dmx_lane_pair/place.odb --setting routing_layers=M2-M5 \
+  --report "$out/floorplan_pair.json" >"$out/floorplan.log" 2>&1
+record floorplan $?
+make -f flow/apalis_dmx/top.mk check-floorplan-cases >"$out/floorplan_bad.log" 2>&1
+record floorplan_bad $?
+
+wait "$pair_function"
+verdict_ok "$out/pair_function.log"
+record pair_function $?
+wait "$top_function"
+verdict_ok "$out/top_function.log"
+record top_function $?
+
+for log in pair_function top_function pair_early top_early; do
+  echo "== $log"
+  grep -E '^(SIGNOFF|FAIL|  FAIL|pending)|FAIL' "$out/$log.log" | tail -n 20
+done
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
