@@ -32,10 +32,10 @@ if {$timing_mode eq "shift"} {
 }
 
 # BIST select
-# The case is set on the drivers of the select nets, the controller's own and the copy in each
-# collar, which steer every collar multiplexer to the march engine.
+# The controller's select register and its copy in each collar steer every collar multiplexer to
+# the march engine. The flops have only an inverted output, so select = 1 is QN = 0.
 if {$timing_mode eq "mbist"} {
-    set_case_analysis 1 [get_pins -of_objects [get_nets {bist_select u_sram_l*_c*/bist_select}] -filter "direction == output"]
+    set_case_analysis 0 [get_pins {bist_select_reg/QN u_sram_l*_c*/bist_select_reg/QN}]
 }
 
 # Drivers and loads
