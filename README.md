@@ -32,6 +32,7 @@ one named in that table. SRAM figures rest on its abstract, typical-only model a
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
 | read latency | at most 8 cycles | 7 by design; all eight lanes aligned in every output cycle | bench, every run |
 | 10N march | all 32 macros within 4,000 cycles, pass/fail per macro | about 2,600 cycles; a stuck bit fails exactly its macro | bench, mbist |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 28 of 30 and 20 of 20; top not judged (tool row in `signoff/pending`) | CI, signoff mutants |
 | partition cells | about 24,000 | 23,675 synthesized, 25,651 placed with 2,779 taps | pair-place-3, pair-place-2 |
 | spine cells | about 19,000 (sign-off bar 57,000) | 75,636 (66,151 without buffers) | top-synth-2 |
 | partition utilization | 53% | 53.0% | pair-place-2 |
