@@ -7,6 +7,72 @@ read_timing_views
 read_physical_views
 read_partition_views
 read_db $top_dir/scan.odb
+
+# clk trunk
+# The west pin is about 290 um from the spine. Left to itself, the builder ran the register tree
+# and the partitions' tree from the pin on their own, so their common path ended at the pin, and
+# at global route the two runs differed by up to 170 ps (hold -126.6 ps, top-route-3). The trunk
+# is the top's own: a BUFx12 in the west edge margin and in each channel on the way, all on the
+# pin's row, and the last one (the tap) in the channel beside the spine. Every sink of clk moves to
+# the tap's net, and the builder makes both trees below the tap. Named with -clk_nets, the builder
+# leaves the trunk alone, and builds only the nets it is given: the tap, the gated clocks behind
+# the spine's clock gates, and hclk. The trunk is built before the SDC is read, since OpenSTA
+# found no clock path to the register pins on nets made after it (CTS-0179), and the builder then
+# balanced nothing.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set clk_net [$block findNet clk]
+set clk_box [[$block findBTerm clk] getBBox]
+set row_height [expr {round(0.27 * $dbu)}]
+set trunk_y [expr {([$clk_box yMin] / $row_height) * $row_height}]
+set partition_boxes {}
+foreach name {u_pair_0 u_pair_1} {
+  lappend partition_boxes [[$block findInst $name] getBBox]
+}
+set gap [expr {round(1.0 * $dbu)}]
+set trunk_x [list $gap]
+foreach box $partition_boxes {
+  lappend trunk_x [expr {[$box xMax] + $gap}]
+}
+set tap_net [odb::dbNet_create $block clk_tap]
+$tap_net setSigType CLOCK
+foreach iterm [$clk_net getITerms] {
+  $iterm disconnect
+  $iterm connect $tap_net
+}
+set input_net $clk_net
+set trunk_nets [list [$clk_net getName]]
+for {set index 0} {$index < [llength $trunk_x]} {incr index} {
+  set buffer [odb::dbInst_create $block $trunk_master clk_trunk_$index]
+  if {$index == [llength $trunk_x] - 1} {
+    set output_net $tap_net
+  } else {
+    set output_net [odb::dbNet_create $block clk_trunk_${index}_y]
+    $output_net setSigType CLOCK
+    lappend trunk_nets [$output_net getName]
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation [lindex $trunk_x $index] $trunk_y
+  $buffer setPlacementStatus PLACED
+  set input_net $output_net
+}
+set tree_nets [list [$tap_net getName] [[$block findNet hclk] getName]]
+foreach iterm [$tap_net getITerms] {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+puts "cts: clk trunk of [llength $trunk_x] buffers at x [lmap x $trunk_x {format %.1f [expr {$x / double($dbu)}]}] um,\
+  y [format %.2f [expr {$trunk_y / double($dbu)}]] um; trees on [join $tree_nets {, }]"
+if {[llength $tree_nets] != 4} {
+  error "cts: expected the tap, hclk and two gated clock nets, found $tree_nets"
+}
+
 read_sdc $sdc_file
 set_parasitics_estimate
 apply_dont_use
@@ -23,9 +89,15 @@ file mkdir $reports
 # (min and max clock tree paths), so the builder clocks each partition that much ahead of the
 # spine's registers. Rows exist only in the spine, the channels and the edge margins, so every
 # buffer lands there and the wires over the partitions run on M6 and M7.
+# The builder balances a tree's branches only for a net that carries an SDC clock at its driver
+# (with the tap alone it balanced nothing: "Balancing latency for clock" with no name, and no
+# clock path to any register, CTS-0179). For this session only, the tap's driver carries a
+# generated copy of clk; the committed SDC, read again after the tree, has none.
+create_generated_clock -name clk_tap -source [get_ports clk] -divide_by 1 [get_pins clk_trunk_2/Y]
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -apply_ndr none -clk_nets [join $tree_nets " "]
+delete_generated_clock [get_clocks clk_tap]
 
 # partition clock drivers
 # The global router takes a net that ends on a clock pin for a leaf and routes it on the signal
@@ -61,13 +133,17 @@ foreach name {u_pair_0 u_pair_1 u_pair_2 u_pair_3} {
 # Nets that leave the spine for the partitions are long, so they get double width and spacing.
 create_ndr -name clock_trunk -spacing *2 -width *2
 set trunk_count 0
+foreach name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $name
+  incr trunk_count
+}
 foreach inst [$block getInsts] {
   if {[string match *_clk_driver [$inst getName]]} {
     assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]
     incr trunk_count
   }
 }
-puts "cts: $trunk_count partition clock nets with double width and spacing"
+puts "cts: $trunk_count trunk and partition clock nets with double width and spacing"
 legalize
 global_connect
 

@@ -170,10 +170,15 @@ foreach name {u_pair_0 u_pair_1 u_pair_2 u_pair_3} index {0 1 2 3} {
 }
 
 set odu_pins [concat [bit_names odu_data 0 1024] [bit_names odu_trib 0 40] [bit_names odu_is_data 0 8] odu_valid]
+# The ODU outputs leave the spine southward over its own span, its two channels and 15 um of each
+# inner partition's edge (1,250 slots on M7 at two tracks for 1,073 pins). Spread from the middle
+# of u_pair_1 to the middle of u_pair_2, about half of them ran east or west along the south edge
+# on M6, the one free horizontal layer over a partition, and their global route overflowed 264 M6
+# edges in the channel beside the spine (top-route-4).
 set pair_1_box [[$block findInst u_pair_1] getBBox]
 set pair_2_box [[$block findInst u_pair_2] getBBox]
-set south_west [expr {([$pair_1_box xMin] + [$pair_1_box xMax]) / 2.0 / $dbu}]
-set south_east [expr {([$pair_2_box xMin] + [$pair_2_box xMax]) / 2.0 / $dbu}]
+set south_west [expr {[$pair_1_box xMax] / double($dbu) - 15.0}]
+set south_east [expr {[$pair_2_box xMin] / double($dbu) + 15.0}]
 set_io_pin_constraint -pin_names $odu_pins -region [format "bottom:%.3f-%.3f" $south_west $south_east]
 
 set west_pins [concat clk hclk rst_n hresetn hsel [bit_names haddr 0 12] [bit_names htrans 0 2] hwrite \

@@ -22,6 +22,9 @@ set_parasitics_estimate
 apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+# M6 and M7 carry every wire that crosses a partition and are 17% used over the die; their long
+# straight runs need less of the detailed router's reserve than the lower layers.
+set_global_routing_layer_adjustment M6-M7 0.15
 
 set reports $top_dir/reports
 file mkdir $reports
