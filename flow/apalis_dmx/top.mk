@@ -72,13 +72,14 @@ $(eval $(call top_stage,scan,place,$(PARTITION_DIR)/scan_chains.txt flow/apalis_
 $(eval $(call top_stage,cts,scan,flow/apalis_dmx/legalize.tcl flow/apalis_dmx/repair.tcl,$(PARTITION_VIEWS)))
 $(eval $(call top_stage,route,cts,flow/apalis_dmx/legalize.tcl flow/apalis_dmx/repair.tcl,$(PARTITION_VIEWS)))
 # timing ECO
-# The ECO routes every signal net again, which at the top takes about as long as the route.
+# The ECO repairs on extracted parasitics and routes every signal net again, which at the top takes
+# about as long as the route.
 # TOP_ECO=0 passes the routed database on unchanged, and the setting is part of the stamp.
 TOP_ECO ?= 1
 $(TOP_DIR)/eco.sha: $(TOP_DIR)/route.odb FORCE
 	@echo "TOP_ECO=$(TOP_ECO)" > $(TOP_DIR)/eco_setting.txt
 	$(call top_stamp,$(TOP_DIR)/route.odb $(TOP_DIR)/eco_setting.txt $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \
-	  flow/apalis_dmx/eco.tcl flow/common/eco.tcl)
+	  flow/apalis_dmx/eco.tcl flow/apalis_dmx/repair.tcl flow/apalis_dmx/legalize.tcl flow/common/eco.tcl)
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha
 	TOP_ECO=$(TOP_ECO) $(call top_openroad,$(PARTITION_VIEWS)) flow/apalis_dmx/eco.tcl > $(TOP_DIR)/eco.log 2>&1 || (tail -20 $(TOP_DIR)/eco.log; exit 1)
