@@ -280,6 +280,33 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 313 edges (264 on M6)
      - not run
      - 
+   * - top-place-9
+     - top, commit 67ab328, ODU pins over the spine (commit 5a28ca1)
+     - placement
+     - +1.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 77,248 um2, 76% of the die
+   * - top-cts-5
+     - top, commit 67ab328, own clk trunk to a tap beside the spine
+     - clock tree, repair
+     - -30.6
+     - -386.1
+     - +5.7 (shift +10.0)
+     - not run
+     - not run
+     - 79,200 um2, 78% of the die
+   * - top-route-5
+     - top, commit 67ab328, from top-cts-5
+     - detailed route, stopped after pass 15
+     - -256.8 at global route
+     - -22,365 at global route
+     - -31.2 at global route
+     - 0
+     - 413 after pass 15
+     - 
 
 Records
 -------
@@ -300,7 +327,7 @@ Records
 * ``spine_area.rst``: the spine's size against its plan (top-synth-1 and top-synth-2).
 * ``top_route.rst``: the partition clock nets at global route, the clock-tree stage's
   partition clock drivers, the top's detailed route and the scan lockup paths (top-groute-diag,
-  top-cts-2, top-route-3, top-cts-3, top-cts-4, top-route-4).
+  top-cts-2, top-route-3, top-cts-3, top-cts-4, top-route-4, top-place-9, top-cts-5, top-route-5).
 * ``gmp_pipeline.rst``: the spine's timing change after the RTL freeze and its checks
   (top-synth-3 and -4, top-place-6 to -8).
 * ``top_floorplan.rst``: the top floorplan and the stopped placement (top-floorplan-1).

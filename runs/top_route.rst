@@ -170,3 +170,83 @@ The frozen RTL's global route had no overflow on the same floorplan, and M6 carr
 313 overflowed edges at 17% use, so the overflow sits in a few spots. The congestion map was not
 read in this session, so the cause (the double-width trunks on M6 and M7 next to the lane pins
 over the partitions is one suspect) is open, and no timing was read at this global route.
+
+Own clk trunk and south pins on commit 67ab328 (top-place-9, top-cts-5, top-route-5)
+--------------------------------------------------------------------------------------
+
+Two causes from the runs above were fixed at commit 5a28ca1, and the top of commit 67ab328 was
+taken again from its floorplan.
+
+The ODU outputs had been spread along the south edge from the middle of ``u_pair_1`` to the middle
+of ``u_pair_2``. About half of them then ran east or west from the spine along the south edge on
+M6, the one horizontal layer that is free over a partition, and the congestion report of
+top-route-4 put the overflow in the channel beside the spine at y = 1 to 17 um (capacity 9 to 22
+an edge, 1 to 6 over). The pins now stay over the spine, its two channels and 15 um of each inner
+partition, and M6 and M7 keep 15% of their tracks for the detailed router in place of 25%.
+
+The tree stage now builds a clk trunk of its own: a BUFx12 in the west margin and in each of the
+two channels on the way, on the pin's row, the last one (the tap) in the channel beside the
+spine. Every sink of clk hangs on the tap, and ``clock_tree_synthesis -clk_nets`` builds the
+register tree, the partitions' tree, the two gated trees and hclk below it. With the tap alone the
+builder balanced nothing (``Balancing latency for clock`` with no name, CTS-0179 on every
+register pin, no delay buffer); a generated copy of clk on the tap's output, made for the
+builder's session only and not part of the committed SDC, let it balance with four delay buffers.
+A scratch run on the top-cts-4 netlist read hold -82.4 ps before repair with the named tap,
+against -145.5 ps without it. The stage's run::
+
+    cts: clk trunk of 3 buffers at x 1.0 139.0 282.9 um, y 76.68 um; trees on clk_tap, hclk, u_spine/odu_data_clk, u_spine/rd_data_clk
+    cts: slow spine registers 497.8 ps (10793), u_pair_0 pin 373.9 ps, u_pair_1 pin 354.3 ps, u_pair_2 pin 353.3 ps, u_pair_3 pin 372.9 ps
+    cts: worst slack max -30.6 tns max -386.1 worst slack min 5.7 tns min 0.0
+    cts: shift worst slack min 10.0
+
+The spine's registers now see clk 185 ps earlier than in top-cts-4. The partitions' registers
+see their pin arrival plus the view's insertion delay (248 ps at SS), about 600 to 620 ps, so they
+now sit about 110 ps after the spine's registers, where top-cts-4 had them 30 to 50 ps before.
+How the builder weighed the views' insertion delay in its balance was not found out.
+
+Global route (top-route-5) ended with no overflow in 11 minutes::
+
+    M6             1295573        249357           19.25%             0 /  0 /  0
+    Total          7128126       1917264           26.90%             0 /  0 /  0
+    route: global route worst slack max -256.8 tns max -22365.3 worst slack min -31.2 tns min -6331.7
+
+The worst setup paths are functional-mode paths from ``scan_in`` and ``hwdata`` across 300 um of
+partitions to the spine's first chain flops and the AHB registers, with no repeater on the way,
+and the tributary numbers from ``u_ts_demux/lane_trib`` into the GMP decoder's ``s3_cm``
+(-215.3 ps), which the placement estimate on M6 had at -30 ps. The worst hold paths are lane data
+into ``u_pair_0`` (-31.2 ps), where the partitions' registers are now late against the spine's
+mean arrival. The stage has no repair at global route, so the detailed route started from this
+database.
+
+The detailed route ran on 10 threads at up to 35 GB. Its passes left these markers::
+
+    pass      0       1       2       3      4      5      6      7    8    9    10   11   12   13   14   15
+    markers   66,417  25,638  24,037  4,977  2,424  1,754  1,362  1,160 996  819  628  579  562  542  513  413
+
+The first three passes took 22, 26 and 17 minutes and the later ones 4 to 26 minutes, growing
+again from pass 11. After pass 15 the markers were short and end-of-line faults on M2 to M4 and
+54 "rect only" markers on M4 and M5 (45 on M5), as in top-route-3. The run was stopped before it
+ended and wrote no database, so this netlist again has no routed top, GDS, whole top
+sign-off run or flat timing. The top's ECO (commit 2fe80b6) now repairs with bounded passes on
+extracted parasitics and legalizes off the partitions, but it has not run.
+
+Next, in this order: delay the spine's register tree below the tap by about 110 ps so that both
+levels' registers meet; repair at global route with bounded passes (the scan and AHB inputs need
+repeaters in the channels); find the "rect only" markers on M5 before the next detailed route.
+
+=================================  =============  =============  ==============
+figure                             top-cts-4      top-cts-5      top-route-5
+=================================  =============  =============  ==============
+spine registers, SS                683.0 ps       497.8 ps
+partition pins, SS                 379 to 407 ps  353 to 374 ps
+setup                              -26.1 ps       -30.6 ps       -256.8 ps (GR)
+setup TNS                          -135.4 ps      -386.1 ps      -22,365 ps (GR)
+hold                               +4.2 ps        +5.7 ps        -31.2 ps (GR)
+shift hold                         +10.0 ps       +10.0 ps
+overflow at global route           313 edges                     0
+markers at the last pass run                                     413 (15)
+area                               78,829 um2     79,200 um2
+=================================  =============  =============  ==============
+
+top-cts-4's overflow is from its scratch global route (top-route-4). The placement of this run
+(top-place-9) read +1.1 ps and TNS 0 at 77,248 um2.

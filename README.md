@@ -18,31 +18,34 @@ lanes' search logic in the north band and the spine-facing strip on the east edg
 runs: 24 checks pass, and setup (-29.4 ps on the read address), slew (6 pins) and IR drop (0.57%
 against its 0.3% share) are open. After the RTL freeze at commit c61f222, two spine changes with
 named reasons from the placed-timing reports (commits b6aed7e and 67ab328) brought the top's placed
-timing from -286.6 ps to +0.4 ps (run top-place-8). The top of the frozen RTL was taken through
-its clock tree and global route (no overflow), but its detailed route was stopped after 13 passes
-with 215 markers left, so the top has no GDS, no sign-off run and no flat timing yet. Open at the
-top besides: hold at global route (-126.6 ps, the spine's register and macro trees run apart from
-the west pin) and the spine's size (73,527 cells against a bar of 57,000). The scan lockup
-latches' half-cycle paths into the partitions, which the kit's scan flop times even in the
-functional mode, now have a false path with a structural proof; with it the top of commit 67ab328
-reads -26.1 ps and hold +4.2 ps after its tree (run top-cts-4). Every open item stands in `signoff/pending` and in
+timing from -286.6 ps to +0.4 ps (run top-place-8). The top now has a clk trunk of its own from
+the west pin to a tap beside the spine, with every tree built below the tap, and its ODU pins stay
+over the spine's span. On that floorplan the top of commit 67ab328 reads -30.6 ps and hold
++5.7 ps after its tree (run top-cts-5) and routes globally with no overflow, at -256.8 ps and hold
+-31.2 ps there (run top-route-5: functional paths from the scan and AHB inputs across the
+partitions without repeaters, since the stage does not repair at global route). Its detailed
+route had 413 markers after 15 passes when it was stopped, as the frozen RTL's had 215 after
+13, so the top has no GDS, no whole sign-off run and no flat timing yet. The spine's size (73,527
+cells against a bar of 57,000) is open too. The scan lockup latches' half-cycle paths into the
+partitions, which the kit's scan flop times even in the functional mode, have a false path with a
+structural proof. Every open item stands in `signoff/pending` and in
 the runs table.
 
 ![Placed top](runs/apalis_dmx_place.png)
 
-The placed top (run top-place-8): the four partitions, the east pair mirrored, with the spine's
+The placed top (run top-place-9): the four partitions, the east pair mirrored, with the spine's
 cells between them.
 
 ## Targets
 
-Figures come from the runs in `runs/index.rst`; the partition's on commit 63675d5, the top's
-placement on commit 67ab328 and its route on the frozen RTL (commit c61f222), as each record says. SRAM figures rest on its abstract, typical-only
+Figures come from the runs in `runs/index.rst`; the partition's on commit 63675d5 and the top's on
+commit 67ab328 with the flow of commit 5a28ca1, as each record says. SRAM figures rest on its abstract, typical-only
 model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | setup -29.4 ps in func (4 endpoints), -19.8 ps in shift; hold +4.2 ps (sign-off) | pair-signoff-2 |
-| core clock, top | as above | commit 67ab328: placed +0.4 ps, TNS 0 (ideal clock); after the tree -26.1 ps, hold +4.2 ps (placement parasitics); frozen RTL at global route -430.8 ps, hold -126.6 ps; not detailed-routed | top-place-8, top-cts-4, top-route-3 |
+| core clock, top | as above | commit 67ab328: placed +1.1 ps, TNS 0 (ideal clock); after the own-trunk tree -30.6 ps, hold +5.7 ps (placement parasitics); at global route -256.8 ps, hold -31.2 ps; not detailed-routed | top-place-9, top-cts-5, top-route-5 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
@@ -60,7 +63,7 @@ model and are estimates.
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
 | SLVT share | at most 28% of cells | 0% in the partition (no SLVT cell used) | pair-backend-2 |
 | static IR drop | 2% per rail, split 1.7% top and 0.3% partition | partition VDD 0.569%, VSS 0.339% (open); top not run | pair-signoff-2 |
-| top routing | no overflow, no DRC marker | frozen RTL: 0 overflow at global route, detailed route stopped after pass 13 with 215 markers; commit 67ab328: 313 overflowed edges at global route (264 on M6), cause open | top-route-3, top-route-4 |
+| top routing | no overflow, no DRC marker | commit 67ab328 with the own trunk: 0 overflow at global route, detailed route at 413 markers after pass 15 when stopped (frozen RTL: 215 after pass 13) | top-route-5, top-route-3 |
 | partition routing | no DRC marker, LVS clean | 0 markers; signoff drc and lvs pass | pair-signoff-2 |
 
 ## RTL freeze
