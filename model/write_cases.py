@@ -71,6 +71,17 @@ def lane_owned_map(scenario):
             scenario.slot_map[20 * lane + frame] = 4 * lane + frame % 4
 
 
+def rotated_map(scenario, rotation):
+    """Logical lane j carries tributaries 20(j + rotation) to 20(j + rotation) + 19, modulo 32.
+
+    Each tributary gets five slots on five lanes, and rotations 0 and 1 together put every
+    tributary on every lane. No tributary comes back on any lane within three cycles, so each
+    block reads its tributary's stored accumulator."""
+    for lane in range(model.LANES):
+        for frame in range(20):
+            scenario.slot_map[20 * lane + frame] = (20 * (lane + rotation) + frame) % model.TRIBS
+
+
 def random_cm(scenario, rng):
     for trib in range(model.TRIBS):
         limit = scenario.server_blocks(trib)
@@ -133,6 +144,8 @@ def scenarios():
     result = {}
 
     scenario, rng = base_scenario("workload", 1000, [0, 120, 300, 260, 55, 210, 160, 199], 1)
+    rotated_map(scenario, 0)
+    random_cm(scenario, rng)
     place_otuc(scenario, 15)
     result["workload"] = (scenario, 2)
 
@@ -151,6 +164,8 @@ def scenarios():
     result["gaps"] = (scenario, None)
 
     scenario, rng = base_scenario("relock", 2500, [0, 30, 60, 90, 120, 150, 400, 180], 5)
+    rotated_map(scenario, 1)
+    random_cm(scenario, rng)
     place_otuc(scenario, 15)
     leading_iid = scenario.iid[scenario.lead.index(max(scenario.lead))]
     first_bad = 2500 + 3  # leading lane misses its FAS in five frames from here

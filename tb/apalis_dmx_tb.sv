@@ -108,6 +108,7 @@ module apalis_dmx_tb;
   localparam real HCLK_PERIOD_NS = 2.0;
   localparam int  OKAY_WAIT_LIMIT = 10;
   localparam int  MARCH_LIMIT = 4000;
+  localparam int  PAIR_MARKS = 16;
 
   longint watchdog_cycles;
   realtime rst_n_rise_time;
@@ -508,6 +509,30 @@ module apalis_dmx_tb;
     end
   endtask
 
+  // Every lane and tributary of the slot map marked with a Cm below P. The decoder selects the
+  // stored accumulator per lane and tributary, so a pair that is never marked leaves its select
+  // untested.
+  task automatic check_pair_coverage(input int minimum, input string what);
+    longint fewest;
+    int     pairs;
+    fewest = -1;
+    pairs = 0;
+    for (int slot = 0; slot < 160; slot++) begin
+      int     lane;
+      longint count;
+      if (!slot_entry[slot][5]) continue;
+      lane = slot / 20;
+      count = pair_blocks[lane][slot_entry[slot][4:0]];
+      if (count < longint'(minimum)) begin
+        tb_error($sformatf("%s: logical lane %0d tributary %0d marked %0d times with 0 < Cm < P, expected %0d",
+                           what, lane, slot_entry[slot][4:0], count, minimum));
+      end
+      if (fewest < 0 || count < fewest) fewest = count;
+      pairs++;
+    end
+    $display("%s: %0d slots checked, fewest marks of a lane and tributary %0d", what, pairs, fewest);
+  endtask
+
   task automatic check_alarm(input logic [4:0] expected, input logic [4:0] mask, input string what);
     reg_expect(ALARM, 32'(mask), 32'(expected), what);
   endtask
@@ -648,6 +673,7 @@ module apalis_dmx_tb;
     $display("FIGURE cycles %0d", core_cycle);
     check_alarm(5'h00, 5'h1F, "workload");
     reg_expect(STATUS, 32'h3_FFFF, 32'h3_FFFF, "STATUS in traffic");
+    check_pair_coverage(PAIR_MARKS, "workload");
   endtask
 
   // skew_limit: 425 words of skew run clean; past the buffer the deskew alarms and restarts
@@ -841,6 +867,7 @@ module apalis_dmx_tb;
     while (otuc_lock_count == locks) @(posedge clk);
     wait_synced_for(1200);
     check_running("relock after the wrong MFAS");
+    check_pair_coverage(PAIR_MARKS, "relock");
   endtask
 
   // otuc_gmp: OTUC overhead, Cm changes, a failed Cm check and slot-map changes
@@ -1367,6 +1394,9 @@ module apalis_dmx_tb;
     vector_checked = 0;
     data_blocks = 0;
     tributary_blocks = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int trib = 0; trib < 32; trib++) pair_blocks[lane][trib] = 0;
+    end
     measure_from = 0;
     measure_to = 0;
     measure_valid = 0;

@@ -63,6 +63,7 @@ package dmx_tb_pkg;
   longint      vector_checked;
   longint      data_blocks;
   longint      tributary_blocks;
+  longint      pair_blocks [8][32];         // blocks marked per logical lane and tributary, 0 < Cm < P
   longint      measure_from;
   longint      measure_to;
   longint      measure_valid;

@@ -234,6 +234,10 @@ module dmx_tb_scoreboard (
       if (entry[5]) begin
         trib[5 * lane +: 5] = entry[4:0];
         data[lane] = gmp_step(int'(entry[4:0]));
+        if (active_valid[entry[4:0]] && active_cm[entry[4:0]] != 0
+            && longint'(active_cm[entry[4:0]]) < server_blocks(int'(entry[4:0]))) begin
+          pair_blocks[lane][entry[4:0]]++;
+        end
       end
     end
   endfunction
