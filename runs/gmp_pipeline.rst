@@ -136,9 +136,12 @@ passes elsewhere), and forty more passes on that database reached -16.5 ps. The 
 
 The area is 77,162 um2. The placement picture is ``apalis_dmx_place.png``.
 
-A mutant that inverts the zero condition of the new stored select survives the bench, while the
-decoder comparison catches it with 11,773 mismatches on its first seed. The bench's checks of the
-GMP marks are therefore weaker than the comparison; the mutant score is unchanged at 27 of 30.
+A mutant that inverts the zero condition of the new stored select (logical lane 2, tributary 20)
+survived the bench, while the decoder comparison caught it with 11,773 mismatches on its first
+seed. No bench run put tributary 20 on lane 2. Since commit a17b813 the workload and relock
+vectors rotate the slot map so that every tributary meets every lane, and the bench checks at
+least 16 marks with 0 < Cm < P for each mapped pair. The mutant now fails the workload with 187
+errors, and the top's mutation score is 28 of 30 (19 of 20 in control logic).
 
 What was not run here
 ---------------------

@@ -51,7 +51,7 @@ model and are estimates.
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
 | 10N march | all 32 macros within 4,000 cycles, pass/fail per macro | 2,600 cycles; a stuck bit fails exactly its macro | bench, mbist |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels (top 1,110 and 383, partition 313 and 128) | commit 67ab328 |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 20 of 20; top 27 of 30 and 19 of 20 | CI on commit 67c587f, top again on 67ab328 |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | CI on commit 67c587f, top again on a17b813 |
 | partition cells | about 24,000 | 23,667 synthesized, 22,216 in the final netlist without buffers and ties | pair-signoff-2 |
 | spine cells | about 19,000 (sign-off bar 57,000) | 73,527 synthesized (76,031 at the freeze) | top-synth-4 |
 | partition utilization | 53% | 53.0% at placement, 59.2% at the final stage | pair-backend-2 |
