@@ -1001,8 +1001,9 @@ project's SRAM model, which can stick one bit of one macro.
    * - run
      - checks
    * - ``workload``
-     - sustained full rate with skew and shuffled IIDs, output data, marks and lane alignment.
-       Prints ``FIGURE lane_bits_per_cycle``, which must be at least 128. The read latency is
+     - sustained full rate with skew and shuffled IIDs, output data, marks and lane alignment,
+       with a slot map that puts every tributary on five lanes. Each mapped lane and tributary
+       must be marked at least 16 times with 0 < Cm < P. Prints ``FIGURE lane_bits_per_cycle``, which must be at least 128. The read latency is
        measured apart from the testbench by ``scripts/targets/read_latency.py``.
    * - ``skew_limit``
      - 400 ns of skew, then skew past the buffer, with the alarm and restart
@@ -1014,7 +1015,9 @@ project's SRAM model, which can stick one bit of one macro.
    * - ``relock``
      - loss and regain of frame and multiframe lock on a leading lane in mid-traffic, then
        every lane missing its frame pattern for five frames and relocking, with one false pattern
-       on each hunting lane, and the status of all eight lanes checked in every frame
+       on each hunting lane, and the status of all eight lanes checked in every frame. Its slot
+       map is the workload's turned by one lane, so the two runs decode every tributary on every
+       lane, with the same count of marks
    * - ``otuc_gmp``
      - OTUC overhead, slot-map and Cm changes, checked block by block, then loss of the OTUC
        frame on every lane, an out-of-range OMFI and one lane relocked at another OMFI, which must

@@ -141,7 +141,9 @@ survived the bench, while the decoder comparison caught it with 11,773 mismatche
 seed. No bench run put tributary 20 on lane 2. Since commit a17b813 the workload and relock
 vectors rotate the slot map so that every tributary meets every lane, and the bench checks at
 least 16 marks with 0 < Cm < P for each mapped pair. The mutant now fails the workload with 187
-errors, and the top's mutation score is 28 of 30 (19 of 20 in control logic).
+errors, and the top's mutation score is 28 of 30 (19 of 20 in control logic). Only this one of
+the 256 stored selects was run as a mutant, and the bypass and forward reads are still exercised
+by the mfas_wrap and otuc_gmp maps alone.
 
 What was not run here
 ---------------------
