@@ -300,12 +300,12 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 79,200 um2, 78% of the die
    * - top-route-5
      - top, commit 67ab328, from top-cts-5
-     - detailed route, stopped after pass 15
+     - detailed route, stopped after pass 17
      - -256.8 at global route
      - -22,365 at global route
      - -31.2 at global route
      - 0
-     - 413 after pass 15
+     - 1,043 after pass 17 (323 after 16)
      - 
 
 Records

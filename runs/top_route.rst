@@ -220,11 +220,11 @@ database.
 
 The detailed route ran on 10 threads at up to 35 GB. Its passes left these markers::
 
-    pass      0       1       2       3      4      5      6      7    8    9    10   11   12   13   14   15
-    markers   66,417  25,638  24,037  4,977  2,424  1,754  1,362  1,160 996  819  628  579  562  542  513  413
+    pass      0       1       2       3      4      5      6      7    8    9    10   11   12   13   14   15   16   17
+    markers   66,417  25,638  24,037  4,977  2,424  1,754  1,362  1,160 996  819  628  579  562  542  513  413  323  1,043
 
 The first three passes took 22, 26 and 17 minutes and the later ones 4 to 26 minutes, growing
-again from pass 11. After pass 15 the markers were short and end-of-line faults on M2 to M4 and
+again from pass 11, and pass 17 raised the count from 323 to 1,043. After pass 15 the markers were short and end-of-line faults on M2 to M4 and
 54 "rect only" markers on M4 and M5 (45 on M5), as in top-route-3. The run was stopped before it
 ended and wrote no database, so this netlist again has no routed top, GDS, whole top
 sign-off run or flat timing. The top's ECO (commit 2fe80b6) now repairs with bounded passes on
@@ -244,7 +244,7 @@ setup TNS                          -135.4 ps      -386.1 ps      -22,365 ps (GR)
 hold                               +4.2 ps        +5.7 ps        -31.2 ps (GR)
 shift hold                         +10.0 ps       +10.0 ps
 overflow at global route           313 edges                     0
-markers at the last pass run                                     413 (15)
+markers at the last pass run                                     1,043 (17)
 area                               78,829 um2     79,200 um2
 =================================  =============  =============  ==============
 

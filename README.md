@@ -24,7 +24,7 @@ over the spine's span. On that floorplan the top of commit 67ab328 reads -30.6 p
 +5.7 ps after its tree (run top-cts-5) and routes globally with no overflow, at -256.8 ps and hold
 -31.2 ps there (run top-route-5: functional paths from the scan and AHB inputs across the
 partitions without repeaters, since the stage does not repair at global route). Its detailed
-route had 413 markers after 15 passes when it was stopped, as the frozen RTL's had 215 after
+route had 323 markers after pass 16 and 1,043 after pass 17 when it was stopped, as the frozen RTL's had 215 after
 13, so the top has no GDS, no whole sign-off run and no flat timing yet. The spine's size (73,527
 cells against a bar of 57,000) is open too. The scan lockup latches' half-cycle paths into the
 partitions, which the kit's scan flop times even in the functional mode, have a false path with a
@@ -63,7 +63,7 @@ model and are estimates.
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
 | SLVT share | at most 28% of cells | 0% in the partition (no SLVT cell used) | pair-backend-2 |
 | static IR drop | 2% per rail, split 1.7% top and 0.3% partition | partition VDD 0.569%, VSS 0.339% (open); top not run | pair-signoff-2 |
-| top routing | no overflow, no DRC marker | commit 67ab328 with the own trunk: 0 overflow at global route, detailed route at 413 markers after pass 15 when stopped (frozen RTL: 215 after pass 13) | top-route-5, top-route-3 |
+| top routing | no overflow, no DRC marker | commit 67ab328 with the own trunk: 0 overflow at global route, detailed route at 323 markers after pass 16 and 1,043 after pass 17 when stopped (frozen RTL: 215 after pass 13) | top-route-5, top-route-3 |
 | partition routing | no DRC marker, LVS clean | 0 markers; signoff drc and lvs pass | pair-signoff-2 |
 
 ## RTL freeze
