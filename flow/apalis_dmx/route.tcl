@@ -62,6 +62,12 @@ global_connect
 check_placement -verbose
 
 # detailed route
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# The router's passes 0 to 11 take about 125 minutes on 10 threads and leave about 600 markers
+# (top-route-5: 66,417 after pass 0, 579 after pass 11); passes 12 to 16 took another 95 minutes
+# for 323, and pass 17 went back to 1,043. The stage stops after pass 11 so that it ends at a
+# known point; the markers left go to the sign-off run as they are.
+set droute_end_iter 12
+puts "route: detailed route passes 0 to [expr {$droute_end_iter - 1}]"
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $droute_end_iter
 record_settings
 write_db $top_dir/route.odb
