@@ -307,6 +307,33 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 0
      - 1,043 after pass 17 (323 after 16)
      - 
+   * - top-route-6
+     - top, commit 67ab328, flow of commit 5c3bb6c, from top-cts-5
+     - final stage and GDS, detailed route stopped after pass 12, no ECO
+     - -312.1 (extracted)
+     - -45,527
+     - -53.8
+     - 0
+     - 562
+     - 79,200 um2, 78% of the die
+   * - top-cts-6
+     - top, commit 67ab328, spine clock delay and west repeaters, from top-place-9
+     - clock tree, repair
+     - -164.0
+     - -1,668.7
+     - +7.2 (shift +10.0)
+     - not run
+     - not run
+     - 78,955 um2
+   * - top-route-7
+     - top, commit 67ab328, from top-cts-6
+     - global route, stopped after 106 minutes without converging
+     - not read
+     - not read
+     - not read
+     - not converged
+     - not run
+     - 
 
 Records
 -------
@@ -327,7 +354,8 @@ Records
 * ``spine_area.rst``: the spine's size against its plan (top-synth-1 and top-synth-2).
 * ``top_route.rst``: the partition clock nets at global route, the clock-tree stage's
   partition clock drivers, the top's detailed route and the scan lockup paths (top-groute-diag,
-  top-cts-2, top-route-3, top-cts-3, top-cts-4, top-route-4, top-place-9, top-cts-5, top-route-5).
+  top-cts-2, top-route-3, top-cts-3, top-cts-4, top-route-4, top-place-9, top-cts-5, top-route-5,
+  top-route-6, top-cts-6, top-route-7).
 * ``gmp_pipeline.rst``: the spine's timing change after the RTL freeze and its checks
   (top-synth-3 and -4, top-place-6 to -8).
 * ``top_floorplan.rst``: the top floorplan and the stopped placement (top-floorplan-1).

@@ -250,3 +250,102 @@ area                               78,829 um2     79,200 um2
 
 top-cts-4's overflow is from its scratch global route (top-route-4). The placement of this run
 (top-place-9) read +1.1 ps and TNS 0 at 77,248 um2.
+
+Bounded detailed route, final stage and GDS of commit 67ab328 (top-route-6)
+---------------------------------------------------------------------------
+
+The route stage of commit 5c3bb6c stops the detailed router after pass 12, so that the stage ends
+at a known point. Its inputs up to the tree were those of top-route-5, and with the thread count
+pinned at 10 the run repeated top-route-5 exactly: the same global route (no overflow, -256.8 ps,
+hold -31.2 ps) and the same marker count after each pass up to pass 12, which ended at 562 after
+146 minutes::
+
+    [INFO DRT-0199]   Number of violations = 562.
+    Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0     18      0     12      0      1      0
+    EOL                 22      0     14      0     17      0      1      0      1
+    Metal Spacing       15      0     51      0      5      0      1      0      6
+    Rect Only            0      0      0      0     12      0     48      0      0
+    Short               56      2     27      0     24      0      9      0      1
+    eolKeepOut          93      0     48      0     63      0     15      0      0
+
+The marker report (``route_drc.rpt``) was read for the first time. Two causes account for most of
+it:
+
+* 488 of the 562 markers lie at x = 300 to 320 um, 360 of them at y = 10 to 20 um, at the
+  spine's south-west corner, on the time-slot demultiplexer's nets (``u_ts_demux`` and
+  ``trib_slots``). The spine's cells are packed there, next to the first ODU pins.
+* Every one of the 60 "rect only" markers is on a clock net with the double-width rule: ``clk``,
+  the two trunk nets and the nets from the tree to the partitions' clock drivers. The rule doubles
+  the width on every layer, and where such a wire drops through M4 and M5 to a buffer's pin the
+  wide wire and the via enclosure make a shape that is not a rectangle, which the kit forbids on
+  those layers. The rule is needed only on M6 and M7.
+
+The ECO stage did not run (``TOP_ECO=0``). The final stage extracted the routed top and wrote
+the databases and the GDS (no error from the stream-out)::
+
+    finish: worst slack max -312.1 tns max -45527.0 worst slack min -53.8 tns min -12606.7  Design area 79200 um^2 78% utilization.
+
+Setup fails on the spine's GMP decoder inputs from the slot demultiplexer (lane_trib into s3_cm,
+-312.1 ps, through the congested corner) and on scan_in into the first flops of the chains
+(-239.1 ps). Hold fails on the lane inputs into ``u_pair_0`` (-53.8 ps), where the partition's
+port registers clock about 150 ps (SS) after the spine's registers that the ports are timed
+against.
+
+.. image:: apalis_dmx_route.png
+   :alt: The routed top of top-route-6
+
+The picture is this run's final stage.
+
+Spine clock delay and west repeaters (top-cts-6, top-route-7)
+------------------------------------------------------------
+
+Two changes for the causes above were taken from the top-place-9 scan database in a separate
+folder while top-route-6 ran:
+
+* The tree stage inserts BUFx4 clock buffers ahead of the register tree (at the head of the
+  builder's own delay chain) and ahead of each gated tree's clock gate, in rounds, until the
+  spine's registers at SS meet the partitions' port registers (the clock pin's arrival plus the
+  port registers' late latency of 314.4 ps in the routed partition). Seven buffers went ahead of
+  the register tree and eight ahead of each gate::
+
+      cts: spine delay regs round 0, 4 buffers, 599.3 ps against 678.0 ps
+      cts: spine delay regs round 1, 3 buffers, 673.3 ps against 676.8 ps
+      cts: spine delay odu_data round 2, 1 buffers, 684.7 ps against 676.8 ps
+      cts: slow spine registers 676.0 ps (10793), u_pair_0 pin 372.6 ps, u_pair_1 pin 352.9 ps, u_pair_2 pin 352.1 ps, u_pair_3 pin 371.8 ps
+      cts: fast spine registers 416.0 ps (10793), u_pair_0 pin 241.5 ps, u_pair_1 pin 223.2 ps, u_pair_2 pin 222.4 ps, u_pair_3 pin 240.7 ps
+
+* Each of the 135 signal nets of the west ports gets a BUFx6f repeater in the west margin and in
+  each of the two channels on its way, on the port's row.
+
+With both, hold repair needed 3,806 buffers against 7,972 in top-cts-5, and the paths between the
+spine and the partitions met (read data from ``u_pair_2`` +8.5 ps). Setup is worse, -164.0 ps
+with TNS -1,668.7 ps, almost all of it on scan_in into the first flop of each chain. There the
+reference register of the port delay is at 705.2 ps (late) and the capture flop at 642.3 ps
+(early), since 5% OCV of the larger latency is not recovered for a port, and repair removed the
+middle repeater on some nets; inside the spine the chains' first flops lie up to about 300 ps of
+wire from the spine's west edge. The chain heads need to be placed next to the spine's west edge.
+
+The global route of this database (top-route-7) did not converge. It used all 50 extra
+iterations, dropped the double-width rule on two clock nets (GRT-0273) and began a second and
+third series of extra iterations, and it was stopped after 106 minutes, before it wrote a
+congestion report. So neither the overflow's place nor the repair at global route that the stage
+now holds has been seen. The repeaters in the narrow margin and channels, stacked on the ports'
+rows at y = 110 to 135 um, are the first suspect and have not been checked.
+
+=================================  =============  ==============  =============
+figure                             top-route-6    top-cts-6       top-route-7
+=================================  =============  ==============  =============
+spine registers, SS                497.8 ps       676.0 ps
+setup                              -312.1 ps      -164.0 ps       not reached
+setup TNS                          -45,527 ps     -1,668.7 ps
+hold                               -53.8 ps       +7.2 ps
+shift hold                                        +10.0 ps
+hold buffers at the tree stage     7,972          3,806
+overflow at global route           0                              not converged
+markers                            562 (pass 12)
+area                               79,200 um2     78,955 um2
+=================================  =============  ==============  =============
+
+top-route-6's timing is from the final stage on extracted parasitics; the tree stage's figures
+are on placement parasitics.

@@ -108,6 +108,12 @@ from = ["*access_write_reg", "*access_addr*", "*access_wdata*"]
 reason = "address and write data are held in hclk registers from before the request rises until the acknowledge is seen, and the core reads them only in the cycle after its request synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_lockup_23_24"]
+to = ["u_pair_3.scan_in"]
+reason = "the last chain leaves the AHB front end's hclk flops through this lockup latch for u_pair_3's chain; it passes data only in shift, where both clocks come from the tester in phase and are timed together, and with scan_en low the partition's scan flops take their functional inputs"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*u_ahb_regs.read_hold*"]
 reason = "read data is held in a core register without reset from before the acknowledge rises, and hclk loads it only after its acknowledge synchronizer"

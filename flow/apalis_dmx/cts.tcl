@@ -2,11 +2,13 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/repeaters.tcl
 
 read_timing_views
 read_physical_views
 read_partition_views
 read_db $top_dir/scan.odb
+insert_west_repeaters
 
 # clk trunk
 # The west pin is about 290 um from the spine. Left to itself, the builder ran the register tree
@@ -184,6 +186,128 @@ proc report_partition_offset {file} {
     puts $channel $line
   }
   close $channel
+}
+report_partition_offset $reports/cts_partition_offset.txt
+puts [exec cat $reports/cts_partition_offset.txt]
+
+# spine clock delay
+# The builder balanced the spine's registers against the partitions' clock pins with less than the
+# partitions' own latency, so their port registers ran about 150 ps (SS) after the spine's
+# (top-cts-5), and the lane inputs failed hold into the partitions at global route. A chain of
+# clock buffers ahead of the register tree and ahead of each gated tree's clock gate brings the
+# spine's registers to the partitions' port registers, at the pin arrival plus the port
+# registers' late latency in the routed partition at SS (314.4 ps, scripts/targets/port_clock.py).
+set port_register_latency 314.4
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc spine_group_mean {pattern} {
+  global block
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || ![string match $pattern [$net getName]]} {
+      continue
+    }
+    set vertex [lindex [[sta::get_pin_error pin [$inst getName]/CLK] vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise]
+    set sum [expr {$sum + 1e12 * [dict get $arrival clk slow]}]
+    incr count
+  }
+  return [expr {$sum / max($count, 1)}]
+}
+
+proc partition_register_mean {} {
+  global port_register_latency
+  set sum 0.0
+  foreach name {u_pair_0 u_pair_1 u_pair_2 u_pair_3} {
+    set vertex [lindex [[sta::get_pin_error pin $name/clk] vertices] 0]
+    set arrival [::clock_arrival::at_vertex $vertex rise]
+    set sum [expr {$sum + 1e12 * [dict get $arrival clk slow]}]
+  }
+  return [expr {$sum / 4 + $port_register_latency}]
+}
+
+proc insert_clock_delay {iterm count label} {
+  global block delay_master
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set width [$delay_master getWidth]
+  set start [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spine_delay_${label}_*]]
+  $iterm disconnect
+  for {set index $start} {$index < $start + $count} {incr index} {
+    set buffer [odb::dbInst_create $block $delay_master spine_delay_${label}_$index]
+    set output [odb::dbNet_create $block spine_delay_${label}_${index}_y]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$x - ($index + 1) * $width}] $y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm connect $net
+}
+
+# The register tree's head is the builder's own delay chain from the tap, and each gated tree
+# hangs from its clock gate's CLK pin.
+set regs_head [net_driver [$block findNet clk_tap_regs]]
+while {[[[$regs_head getInst] findITerm A] getNet] ne [$block findNet clk_tap]} {
+  set regs_head [net_driver [[[$regs_head getInst] findITerm A] getNet]]
+}
+set delay_points [list regs [[$regs_head getInst] findITerm A] clknet_*clk_tap_regs]
+foreach name {odu_data rd_data} {
+  set gate [$block findInst u_spine/u_${name}_gate.u_icg]
+  lappend delay_points $name [$gate findITerm CLK] clknet_*${name}_clk
+}
+set step_delay [dict create]
+set before [dict create]
+set added [dict create]
+for {set round 0} {$round < 4} {incr round} {
+  set target [partition_register_mean]
+  set inserted 0
+  foreach {label iterm pattern} $delay_points {
+    set mean [spine_group_mean $pattern]
+    dict set before $label $mean
+    set deficit [expr {$target - $mean}]
+    if {$deficit < 8.0} {
+      continue
+    }
+    if {[dict exists $step_delay $label]} {
+      set count [expr {max(1, round($deficit / [dict get $step_delay $label]))}]
+    } else {
+      set count 4
+    }
+    insert_clock_delay $iterm $count $label
+    dict set added $label $count
+    incr inserted
+  }
+  if {!$inserted} {
+    break
+  }
+  legalize
+  estimate_parasitics -placement
+  foreach {label iterm pattern} $delay_points {
+    if {[dict exists $added $label]} {
+      set mean [spine_group_mean $pattern]
+      dict set step_delay $label [expr {max(2.0, ($mean - [dict get $before $label]) / [dict get $added $label])}]
+      puts [format "cts: spine delay %s round %d, %d buffers, %.1f ps against %.1f ps" $label $round \
+        [dict get $added $label] $mean $target]
+    }
+  }
+  set added [dict create]
 }
 report_partition_offset $reports/cts_partition_offset.txt
 puts [exec cat $reports/cts_partition_offset.txt]

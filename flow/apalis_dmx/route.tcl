@@ -42,10 +42,30 @@ utl::redirectFileEnd
 puts "route: global route [exec cat $reports/route_groute_timing.txt | tr "\n" " "]"
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/route_groute_hold.txt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/route_groute_setup.txt
-write_db $top_dir/groute.odb
 
-# Repair on the top's global-route parasitics has not yet finished a first pass (repair_design
-# was stopped after 10 and 18 minutes), so the routed database goes to the ECO stage as it is.
+# repair at global route
+# As at the tree stage, setup repair is bounded and repair_design is left out (on these
+# parasitics it had not finished a first pass after 10 and 18 minutes). Shift hold comes last, as
+# the functional SDC is not read again.
+global_route -start_incremental
+repair_timing -setup -repair_tns 0 -max_passes 20
+repair_timing -hold -hold_margin 10
+utl::redirectFileBegin $reports/route_repair_timing.txt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+utl::redirectFileEnd
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/route_repair_hold.txt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digits 1 > $reports/route_repair_setup.txt
+unset_case_analysis [get_ports scan_en]
+read_sdc [file join [file dirname $sdc_file] shift.sdc]
+repair_timing -hold -hold_margin 10
+report_worst_slack -min -digits 1 > $reports/route_repair_shift_hold.txt
+legalize
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+puts "route: after repair [exec cat $reports/route_repair_timing.txt | tr "\n" " "] shift [exec cat $reports/route_repair_shift_hold.txt]"
+write_db $top_dir/groute.odb
 
 # antennas
 check_antennas -report_file $reports/route_antenna.txt
@@ -62,12 +82,12 @@ global_connect
 check_placement -verbose
 
 # detailed route
-# The router's passes 0 to 11 take about 125 minutes on 10 threads and leave about 600 markers
-# (top-route-5: 66,417 after pass 0, 579 after pass 11); passes 12 to 16 took another 95 minutes
-# for 323, and pass 17 went back to 1,043. The stage stops after pass 11 so that it ends at a
-# known point; the markers left go to the sign-off run as they are.
+# The router runs passes 0 to droute_end_iter. Passes 0 to 12 took 146 minutes on 10 threads and
+# left 562 markers (top-route-6), and in top-route-5 passes 13 to 16 took another 83 minutes for
+# 323, and pass 17 went back to 1,043. The stage stops after pass 12 so that it ends at a known
+# point; the markers left go to the sign-off run as they are.
 set droute_end_iter 12
-puts "route: detailed route passes 0 to [expr {$droute_end_iter - 1}]"
+puts "route: detailed route passes 0 to $droute_end_iter"
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter $droute_end_iter
 record_settings
 write_db $top_dir/route.odb
