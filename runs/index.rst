@@ -334,6 +334,24 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - not converged
      - not run
      - 
+   * - top-signoff-1
+     - top, routed database of top-route-6
+     - whole sign-off run, SIGNOFF FAIL
+     - -312.1
+     - -45,390
+     - -52.1
+     - 
+     - 562 router markers, 62 shorts
+     - 
+   * - flat-1
+     - both levels, top-route-6 and pair-backend-2
+     - flat timing in sta, every mode at SS and FF
+     - -449.2 (func), -1,808.6 (shift)
+     - -64,310 (func)
+     - -109.6 (func), -292.6 (shift)
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -349,6 +367,8 @@ Records
   top-place-1 to 5, top-cts-1) and its route as far as it went.
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of
   the top's shift simulation.
+* ``top_signoff.rst``: the top's first whole sign-off run, flat timing and the hand-off views
+  (top-signoff-1, flat-1).
 * ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by
   ``signoff run --record``.
 * ``spine_area.rst``: the spine's size against its plan (top-synth-1 and top-synth-2).

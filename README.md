@@ -18,34 +18,36 @@ lanes' search logic in the north band and the spine-facing strip on the east edg
 runs: 24 checks pass, and setup (-29.4 ps on the read address), slew (6 pins) and IR drop (0.57%
 against its 0.3% share) are open. After the RTL freeze at commit c61f222, two spine changes with
 named reasons from the placed-timing reports (commits b6aed7e and 67ab328) brought the top's placed
-timing from -286.6 ps to +0.4 ps (run top-place-8). The top now has a clk trunk of its own from
-the west pin to a tap beside the spine, with every tree built below the tap, and its ODU pins stay
-over the spine's span. On that floorplan the top of commit 67ab328 reads -30.6 ps and hold
-+5.7 ps after its tree (run top-cts-5) and routes globally with no overflow, at -256.8 ps and hold
--31.2 ps there (run top-route-5: functional paths from the scan and AHB inputs across the
-partitions without repeaters, since the stage does not repair at global route). Its detailed
-route had 323 markers after pass 16 and 1,043 after pass 17 when it was stopped, as the frozen RTL's had 215 after
-13, so the top has no GDS, no whole sign-off run and no flat timing yet. The spine's size (73,527
-cells against a bar of 57,000) is open too. The scan lockup latches' half-cycle paths into the
-partitions, which the kit's scan flop times even in the functional mode, have a false path with a
-structural proof. Every open item stands in `signoff/pending` and in
-the runs table.
+timing from -286.6 ps to +0.4 ps (run top-place-8). The top of commit 67ab328, with its own clk
+trunk from the west pin to a tap beside the spine, has now been routed and streamed to GDS (run
+top-route-6, the detailed router stopped after pass 12 with 562 markers, no timing ECO) and taken
+through its first whole sign-off run (top-signoff-1, SIGNOFF FAIL). That run, the flat timing of
+both levels and the own scripts on the final netlists are recorded in `runs/top_signoff.rst`. The
+routed top misses setup by 312.1 ps and hold by 52.1 ps, 8,868 pins exceed the slew limit and
+the spine's south-west corner holds most of the route, DRC and LVS faults, because the route
+stage had no repair after the tree and the corner is packed. The flow now delays the spine's
+clock to meet the partitions' port registers, adds repeaters on the west ports and repairs at
+global route (run top-cts-6: hold repair halved, scan-input paths at -164.0 ps), but its global
+route did not converge (top-route-7), so that flow has no routed top yet. The spine's size
+(73,527 cells against a bar of 57,000) is open too. The scan lockup latches' half-cycle paths into
+the partitions, which the kit's scan flop times even in the functional mode, have a false path
+with a structural proof. Every open item stands in `signoff/pending` and in the runs table.
 
-![Placed top](runs/apalis_dmx_place.png)
+![Routed top](runs/apalis_dmx_route.png)
 
-The placed top (run top-place-9): the four partitions, the east pair mirrored, with the spine's
-cells between them.
+The routed top (run top-route-6): the four partitions, the east pair mirrored, with the spine
+between them and the fly-over wires on M6 and M7.
 
 ## Targets
 
 Figures come from the runs in `runs/index.rst`; the partition's on commit 63675d5 and the top's on
-commit 67ab328 with the flow of commit 5a28ca1, as each record says. SRAM figures rest on its abstract, typical-only
+commit 67ab328 with the flow of commit 5c3bb6c, as each record says. SRAM figures rest on its abstract, typical-only
 model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | setup -29.4 ps in func (4 endpoints), -19.8 ps in shift; hold +4.2 ps (sign-off) | pair-signoff-2 |
-| core clock, top | as above | commit 67ab328: placed +1.1 ps, TNS 0 (ideal clock); after the own-trunk tree -30.6 ps, hold +5.7 ps (placement parasitics); at global route -256.8 ps, hold -31.2 ps; not detailed-routed | top-place-9, top-cts-5, top-route-5 |
+| core clock, top | as above | commit 67ab328: placed +1.1 ps (ideal clock); after the tree -30.6 ps, hold +5.7 ps; routed, no ECO: setup -312.1 ps (888 endpoints), hold -52.1 ps at FF (sign-off); flat across both levels -449.2 ps func, -1,808.6 ps shift, hold -109.6 ps | top-place-9, top-cts-5, top-signoff-1, flat-1 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
@@ -56,14 +58,14 @@ model and are estimates.
 | spine cells | about 19,000 (sign-off bar 57,000) | 73,527 synthesized (76,031 at the freeze) | top-synth-4 |
 | partition utilization | 53% | 53.0% at placement, 59.2% at the final stage | pair-backend-2 |
 | top outline | about 5:1, one partition high, channels at most 12 um | 718 x 141 um (5.1:1), channels 11.976 um | top-floorplan-2 |
-| scan | 24 chains at the top, balanced within 10% | 24 chains of 1,273 to 1,276 flops, 25 DLLx1 lockup latches; partition 6 chains of 855/856 | top scan stage, pair-backend-2 |
-| macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains (30,579 flops), `scripts/scan_shift.py` on the top's scan database with the routed partitions | top scan stage |
+| scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 DLLx1 lockup latches; partition 6 chains of 855/856 | top-route-6, pair-backend-2 |
+| macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains (31,411 flops) of the final netlists, `scripts/scan_shift.py` | top-route-6 |
 | early macro clock | at least 45 ps ahead of the collar registers at FF | 49.2 ps at FF, 81.3 ps at SS | pair-backend-2 |
 | top constraints | `signoff run --early` | passes on the placed top and on the top after its tree (5 checks each), and on the placed partition | top-place-8, top-cts-3, CI |
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
-| SLVT share | at most 28% of cells | 0% in the partition (no SLVT cell used) | pair-backend-2 |
-| static IR drop | 2% per rail, split 1.7% top and 0.3% partition | partition VDD 0.569%, VSS 0.339% (open); top not run | pair-signoff-2 |
-| top routing | no overflow, no DRC marker | commit 67ab328 with the own trunk: 0 overflow at global route, detailed route at 323 markers after pass 16 and 1,043 after pass 17 when stopped (frozen RTL: 215 after pass 13) | top-route-5, top-route-3 |
+| SLVT share | at most 28% of cells | 0% at both levels and assembled (no SLVT cell used) | top-route-6, pair-backend-2 |
+| static IR drop | 2% per rail, split 1.7% top and 0.3% partition | partition VDD 0.569%, VSS 0.339%; top VDD 3.35% at `u_pair_3` with the bottom row's VSS rail unconnected (all open) | pair-signoff-2, top-signoff-1 |
+| top routing | no overflow, no DRC marker | 0 overflow at global route; 562 markers after pass 12, 488 of them in the spine's south-west corner; sign-off drc and lvs fail (62 shorts) | top-route-6, top-signoff-1 |
 | partition routing | no DRC marker, LVS clean | 0 markers; signoff drc and lvs pass | pair-signoff-2 |
 
 ## RTL freeze
@@ -91,6 +93,7 @@ final stage, so a partition sized for 53% at the end would need a core of about 
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `scripts/` | CI, the floorplan check, the target scripts, the four-state and scan shift simulations, flat timing |
 | `tests/` | testbench vectors and hand-written cases, and the small benches of the own scripts |
+| `handoff/` | the partition's pin order and port budgets with their flat-timing slack, written by `scripts/handoff_views.py` |
 | `runs/` | the runs table, run records, layout pictures and the recorded sign-off figures |
 
 ## Tools
@@ -114,5 +117,7 @@ scripts on their hand-written cases.
 `make top-gds` the top, each stage into `build/` and again only when the content of one of its
 inputs changes. `TOP_ECO=0` passes the routed top to the final stage without the timing ECO,
 and `make top-place-picture` draws the placed top into `runs/`. `make signoff` builds both levels, runs the sign-off of each and then
-`scripts/targets/run_all.sh`. `scripts/flat_timing.sh` times the assembled design in sta, and
+`scripts/targets/run_all.sh`. `scripts/flat_timing.sh` times the assembled design in sta,
+`scripts/handoff_views.py build/dmx_lane_pair/dmx_lane_pair.lef constraints/dmx_lane_pair/dmx_lane_pair.sdc build/flat handoff`
+writes the hand-off views from it, and
 `scripts/scan_shift.py` shifts through the chains of a netlist.
