@@ -70,3 +70,13 @@ Next steps
   spine register.
 * M5 straps at half the pitch (2.7 um) halve the rail length. They move the north-edge pin
   tracks, so the partition and the top floorplan have to be rebuilt.
+
+Third run on the same database (pair-signoff-3)
+-----------------------------------------------
+
+The top's level check found the partition's report older than the spine's RTL changes of commits
+b6aed7e and 67ab328, so the partition's whole run was repeated on the database of pair-signoff-2
+with the configuration of commit 1f96d12 (15 minutes, ``-j 8``). The figures are unchanged
+(setup -29.4 ps, 6 slew pins, VDD 0.569%) and every miss is now a pending row::
+
+    SIGNOFF OPEN dmx_lane_pair (not signed off): 25 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -109,6 +109,15 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 0
      - 0 (drc passed)
      - 9,750 um2, 59%
+   * - pair-signoff-3
+     - partition, database of pair-signoff-2
+     - whole sign-off run, SIGNOFF OPEN
+     - -29.4
+     - -113.4
+     - +4.2
+     - 0
+     - 0 (drc passed)
+     - 9,750 um2, 59%
    * - top-floorplan-2
      - top, RTL of commit c61f222
      - floorplan, 718 x 141 um
