@@ -352,6 +352,15 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 562 router markers, 62 shorts
      - 
+   * - top-signoff-2
+     - top, routed database of top-route-6, with --record
+     - whole sign-off run, SIGNOFF OPEN
+     - -312.1
+     - -45,390
+     - -52.1
+     - 
+     - 562 router markers, 62 shorts
+     - 
    * - flat-1
      - both levels, top-route-6 and pair-backend-2
      - flat timing in sta, every mode at SS and FF
@@ -377,7 +386,7 @@ Records
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of
   the top's shift simulation.
 * ``top_signoff.rst``: the top's first whole sign-off run, flat timing and the hand-off views
-  (top-signoff-1, flat-1).
+  (top-signoff-1, top-signoff-2, flat-1).
 * ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by
   ``signoff run --record``.
 * ``spine_area.rst``: the spine's size against its plan (top-synth-1 and top-synth-2).

@@ -39,6 +39,18 @@ tree, so the long nets of scan_mode, scan_en and the west ports run unbuffered. 
 layout misses have another: the congested south-west corner of the spine. The equivalence
 difference on ``u_pair_3``'s scan inputs was not explained in this session.
 
+Second run with the record (top-signoff-2)
+------------------------------------------
+
+After the pending rows, the lockup crossing's entry and the partition's new run (pair-signoff-3)
+landed at commit 1f96d12, the whole run was repeated on the same database with ``--record``
+(67 minutes), which wrote the top's rows of ``runs/signoff.csv``::
+
+    SIGNOFF OPEN apalis_dmx (not signed off): 18 passed; open: size, equiv, rtl, grid, routing, ir, drc, lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The crossings check now passes, and every other miss is the same as in top-signoff-1 and stands on
+its pending row. The top is not signed off.
+
 Flat timing (flat-1)
 --------------------
 

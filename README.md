@@ -21,7 +21,8 @@ named reasons from the placed-timing reports (commits b6aed7e and 67ab328) broug
 timing from -286.6 ps to +0.4 ps (run top-place-8). The top of commit 67ab328, with its own clk
 trunk from the west pin to a tap beside the spine, has now been routed and streamed to GDS (run
 top-route-6, the detailed router stopped after pass 12 with 562 markers, no timing ECO) and taken
-through its first whole sign-off run (top-signoff-1, SIGNOFF FAIL). That run, the flat timing of
+through two whole sign-off runs (top-signoff-1, SIGNOFF FAIL; top-signoff-2 with every miss
+pending, SIGNOFF OPEN). That run, the flat timing of
 both levels and the own scripts on the final netlists are recorded in `runs/top_signoff.rst`. The
 routed top misses setup by 312.1 ps and hold by 52.1 ps, 8,868 pins exceed the slew limit and
 the spine's south-west corner holds most of the route, DRC and LVS faults, because the route
