@@ -70,6 +70,20 @@ expect fail port_clock_skew/dmx_lane_pair/FF scripts/targets/port_clock.py \
 expect pass port_clock_skew/dmx_lane_pair/FF scripts/targets/port_clock.py \
   --arrivals slow=$cases/targets_port_clock_slow.tsv --arrivals fast=$cases/targets_port_clock_fast.tsv
 
+# macro clock lead
+expect fail macro_clock/dmx_lane_pair scripts/targets/macro_clock.py \
+  --arrivals slow=$cases/targets_macro_clock_slow.tsv --arrivals fast=$cases/targets_macro_clock_fast_short_lead.tsv
+expect fail macro_clock/dmx_lane_pair scripts/targets/macro_clock.py \
+  --arrivals slow=$cases/targets_macro_clock_slow.tsv --arrivals fast=$cases/targets_macro_clock_fast_cut.tsv
+expect fail macro_clock/dmx_lane_pair scripts/targets/macro_clock.py \
+  --arrivals slow=$cases/targets_macro_clock_slow.tsv --arrivals fast=$cases/targets_macro_clock_slow.tsv
+expect fail macro_clock/dmx_lane_pair scripts/targets/macro_clock.py \
+  --arrivals slow=$cases/targets_macro_clock_slow.tsv --arrivals fast=$cases/targets_macro_clock_fast_no_collar.tsv
+expect fail macro_clock/dmx_lane_pair scripts/targets/macro_clock.py \
+  --arrivals slow=$cases/targets_macro_clock_slow.tsv --arrivals fast=$cases/targets_macro_clock_fast_unclocked.tsv
+expect pass macro_clock/dmx_lane_pair scripts/targets/macro_clock.py \
+  --arrivals slow=$cases/targets_macro_clock_slow.tsv --arrivals fast=$cases/targets_macro_clock_fast.tsv
+
 # IR drop between the levels
 expect fail ir_drop_estimate/dmx_lane_pair/VDD scripts/targets/ir_split.py \
   --partition $cases/targets_ir_pair_high.json --top $cases/targets_ir_top_ok.json

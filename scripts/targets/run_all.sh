@@ -33,6 +33,8 @@ run utilization scripts/targets/utilization.py --database "$partition_db" --out 
 run scan_balance scripts/targets/scan_balance.py
 run port_clock scripts/targets/port_clock.py --database "$partition_db" --parasitics "$partition_spef" \
   --out "$out/port_clock" --report "$out/port_clock.json"
+run macro_clock scripts/targets/macro_clock.py --database "$partition_db" --parasitics "$partition_spef" \
+  --out "$out/macro_clock"
 run ir_split scripts/targets/ir_split.py --partition "${PARTITION_REPORT:-build/signoff/dmx_lane_pair/report.json}" \
   --top "${TOP_REPORT:-build/signoff/apalis_dmx/report.json}"
 run read_latency scripts/targets/read_latency.py --out "$out/latency"
