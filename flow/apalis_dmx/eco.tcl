@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/keep_in_core.tcl
 
 # Signals route from M2, as in the partition, and M1 carries only the cells' pins.
 set signal_layers M2-M7
@@ -10,7 +11,11 @@ source [file dirname [info script]]/../common/eco.tcl
 read_timing_views
 read_physical_views
 read_partition_views
-read_db $top_dir/route.odb
+# ECO_PASS numbers the pass: the first reads the routed database, each later one the database of
+# the pass before, and each writes its own.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set eco_input [expr {$eco_pass == 1 ? "$top_dir/route.odb" : "$top_dir/eco_pass[expr {$eco_pass - 1}].odb"}]
+read_db $eco_input
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -22,71 +27,54 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set reports $top_dir/reports
 file mkdir $reports
 
-# A routed top that meets setup and hold after extraction keeps its wires, because the ECO routes
-# every net again.
-set_thread_count 10
+# one incremental pass
+# The pass repairs on the extracted parasitics of the routed top, legalizes as the tree and route
+# stages do (cells over a partition go to its nearer side first), and routes again only the nets
+# that the repair touched; the others keep their wires. A full reroute of every net takes as long
+# as the route stage (146 minutes for 13 passes), so the top never routes every net again. Each
+# pass runs in a session of its own: shift's constraints go on top of func's for the shift hold
+# repair, and OpenSTA cannot take back the reference-pin input delay that shift sets on rst_n.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 10}]
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef $reports/eco_before.spef
-write_spef $spef
-read_spef $spef
+read_extracted $reports eco_before_pass$eco_pass
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps" [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
-utl::redirectFileBegin $reports/eco_before.txt
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+set slew_misses [sta::max_slew_violation_count]
+puts [format "eco: pass %d reads %s: setup %.1f ps, hold %.1f ps, %d slew misses at the flow's extraction" \
+  $eco_pass $eco_input [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $slew_misses]
+utl::redirectFileBegin $reports/eco_before_pass${eco_pass}_paths.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1
 utl::redirectFileEnd
 
 if {[info exists ::env(TOP_ECO)] && !$::env(TOP_ECO)} {
   puts "eco: not run (TOP_ECO=0), the routed database goes on unchanged"
-} elseif {$setup_slack < 0 || $hold_slack < 0} {
+} else {
   set block [ord::get_db_block]
-  remove_fillers
-  buffer_logic_inputs
-
-  # repair on extracted parasitics
-  # The shared ECO's unbounded setup repair is too slow at the top, and its legalizer knows
-  # nothing of the partitions, so the top repairs with bounded passes and legalizes as its own
-  # tree and route stages do (cells over a partition go to its nearer side first).
-  puts "eco: repair_design [clock format [clock seconds] -format %H:%M]"
-  repair_design -slew_margin 10 -cap_margin 10
-  puts "eco: setup repair [clock format [clock seconds] -format %H:%M]"
-  repair_timing -setup -repair_tns 100 -max_passes 40
-  puts "eco: hold repair [clock format [clock seconds] -format %H:%M]"
-  repair_timing -hold -hold_margin 15
-
-  # hold in scan shift
-  # Shift leaves scan_en free, so the chain hops are timed there too. It comes last, since OpenSTA
-  # cannot take back the reference-pin input delay that shift sets on rst_n.
-  unset_case_analysis [get_ports scan_en]
-  read_sdc [file join [file dirname $sdc_file] shift.sdc]
-  repair_timing -hold -hold_margin 15
-  legalize
-  puts "eco: repaired [clock format [clock seconds] -format %H:%M]"
-
-  # every signal wire again
-  # A router patch of only the touched nets broke the connectivity check on the partition, so
-  # every signal net is routed again, from a fresh global route.
-  set touched 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
-  }
-  puts "eco: $touched nets to route again"
   set_routing_layers -signal M2-M7 -clock M6-M7
   set_global_routing_layer_adjustment M6-M7 0.0
-  global_route -congestion_report_file $reports/eco_congestion.rpt
+  remove_fillers
+  # Sign-off wants a buffer at every switching input port. scan_en switches in shift, so only the
+  # ports that func holds apart from scan_en keep none.
+  buffer_logic_inputs [lsearch -all -inline -not -exact [held_input_ports] scan_en]
+  eco_incremental_pass $reports $eco_pass {
+    puts "eco: repair_design [clock format [clock seconds] -format %H:%M]"
+    repair_design -slew_margin 10 -cap_margin 10
+    puts "eco: setup repair [clock format [clock seconds] -format %H:%M]"
+    repair_timing -setup -repair_tns 100 -max_passes 40
+    puts "eco: hold repair [clock format [clock seconds] -format %H:%M]"
+    repair_timing -hold -hold_margin 15
+    # hold in scan shift, with the hclk and clk crossings timed, as in the tree and route stages
+    unset_case_analysis [get_ports scan_en]
+    unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
+    unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks hclk]
+    read_sdc [file join [file dirname $sdc_file] shift.sdc]
+    set shift_hold_slack [sta::worst_slack_cmd min]
+    puts [format "eco: shift hold %.1f ps before its repair" [expr {1e12 * $shift_hold_slack}]]
+    repair_timing -hold -hold_margin 15
+    keep_in_core
+    puts "eco: repaired [clock format [clock seconds] -format %H:%M]"
+  } legalize
   set fillers {}
   foreach vt $vt_flavours {
     foreach cell $fill_cells {
@@ -96,7 +84,6 @@ if {[info exists ::env(TOP_ECO)] && !$::env(TOP_ECO)} {
   filler_placement $fillers
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 }
 record_settings
-write_db $top_dir/eco.odb
+write_db $top_dir/eco_pass$eco_pass.odb

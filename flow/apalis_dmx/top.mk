@@ -83,16 +83,23 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
 # timing ECO
 # The ECO repairs on extracted parasitics and routes every signal net again, which at the top takes
 # about as long as the route.
-# TOP_ECO=0 passes the routed database on unchanged, and the setting is part of the stamp.
+# TOP_ECO=0 passes the routed database on unchanged; TOP_ECO_PASSES sets the number of incremental
+# passes, each in a session of its own. Both settings are part of the stamp.
 TOP_ECO ?= 1
+TOP_ECO_PASSES ?= 2
 $(TOP_DIR)/eco.sha: $(TOP_DIR)/route.odb FORCE
-	@echo "TOP_ECO=$(TOP_ECO)" > $(TOP_DIR)/eco_setting.txt
+	@echo "TOP_ECO=$(TOP_ECO) TOP_ECO_PASSES=$(TOP_ECO_PASSES)" > $(TOP_DIR)/eco_setting.txt
 	$(call top_stamp,$(TOP_DIR)/route.odb $(TOP_DIR)/eco_setting.txt $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \
-	  flow/apalis_dmx/eco.tcl flow/apalis_dmx/repair.tcl flow/apalis_dmx/legalize.tcl flow/common/eco.tcl)
+	  flow/apalis_dmx/eco.tcl flow/apalis_dmx/repair.tcl flow/apalis_dmx/legalize.tcl flow/apalis_dmx/keep_in_core.tcl \
+	  flow/common/eco.tcl)
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha
-	TOP_ECO=$(TOP_ECO) $(call top_openroad,$(PARTITION_VIEWS)) flow/apalis_dmx/eco.tcl > $(TOP_DIR)/eco.log 2>&1 || (tail -20 $(TOP_DIR)/eco.log; exit 1)
-	@grep "^eco:" $(TOP_DIR)/eco.log || true
+	for pass in $$(seq 1 $(TOP_ECO_PASSES)); do \
+	  ECO_PASS=$$pass TOP_ECO=$(TOP_ECO) $(call top_openroad,$(PARTITION_VIEWS)) flow/apalis_dmx/eco.tcl \
+	    > $(TOP_DIR)/eco_pass$$pass.log 2>&1 || { tail -20 $(TOP_DIR)/eco_pass$$pass.log; exit 1; }; \
+	  grep "^eco:" $(TOP_DIR)/eco_pass$$pass.log || true; \
+	  cp $(TOP_DIR)/eco_pass$$pass.odb $@; \
+	done
 
 # final database, DEF, SPEF and layout picture
 $(TOP_DIR)/final.sha: $(TOP_DIR)/eco.odb FORCE

@@ -142,69 +142,12 @@ proc repair_shift_hold {} {
   read_sdc $sdc_file
 }
 
-proc eco_repair {reports} {
-  global vt_flavours fill_cells sdc_file
-  set block [ord::get_db_block]
-  set fillers {}
-  foreach vt $vt_flavours {
-    foreach cell $fill_cells {
-      lappend fillers [regsub {_L$} $cell _$vt]
-    }
-  }
-  eco_step start
-
-  define_process_corner -ext_model_index 0 X
-  read_extracted $reports eco_before
-  eco_step extraction
-
-  # The fillers go back only after the last detailed route, so that the second pass has room
-  # for its buffers.
-  remove_fillers
-
-  # The switching ports are found with shift's constraints, in which only scan_mode is held.
-  unset_case_analysis [get_ports scan_en]
-  read_sdc [file join [file dirname $sdc_file] shift.sdc]
-  set held_ports [held_input_ports]
-  read_sdc $sdc_file
-  buffer_logic_inputs $held_ports
-
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 15
-  repair_shift_hold
-  repair_timing -setup -repair_tns 100
-  detailed_placement
-  eco_step repair
-
-  # every signal wire again
-  # A router patch of only the touched nets read back from the database failed its connectivity
-  # check on kept wires, so every signal net is routed again from a fresh global route.
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr routed
-    }
-  }
-  puts "eco: $routed nets to route again"
-  global_route -congestion_report_file $reports/eco_congestion.rpt
-  eco_step "global route"
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  eco_step "detailed route"
-
-  # second pass
-  # The fresh route moves the clock arrivals, so slew, hold and setup are repaired once more on
-  # its own parasitics. Every cell on a clock net, tree cell or register, is held in place
-  # meanwhile, so that the clock nets keep the wires that this repair sees.
-  read_extracted $reports eco_routed
-  eco_step extraction
-  lassign [placement_state] places_before terminals_before
+# cells on clock nets
+# Every cell on a clock net, tree cell or register, is held in place while an incremental pass
+# repairs, so that the clock nets keep the wires that the repair sees. The held cells are returned.
+proc hold_clock_cells {} {
   set held_cells {}
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
@@ -216,18 +159,26 @@ proc eco_repair {reports} {
       }
     }
   }
+  return $held_cells
+}
 
+# one incremental pass
+# The caller has read the extracted parasitics of the routed database. The repair script runs
+# inside an incremental global route and the legalizer after it; then every net whose terminals,
+# guides or cells changed loses its wire, and the detailed router routes those nets again while
+# the others keep theirs.
+proc eco_incremental_pass {reports pass repair legalizer} {
+  set block [ord::get_db_block]
+  lassign [placement_state] places_before terminals_before
+  set held_cells [hold_clock_cells]
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -hold -hold_margin 15
-  repair_shift_hold
-  repair_timing -setup -repair_tns 100
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion_second.rpt
+  uplevel 1 $repair
+  uplevel 1 $legalizer
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion_pass$pass.rpt
   foreach inst $held_cells {
     $inst setPlacementStatus PLACED
   }
-  eco_step "second repair"
+  eco_step "repair of pass $pass"
 
   # touched nets
   # The incremental global route takes the wires off the nets that it routed again. Any other
@@ -269,9 +220,95 @@ proc eco_repair {reports} {
       }
     }
   }
-  puts "eco: $unrouted nets without wires, $touched more to route again, $kept keep their wires ($kept_clock clock nets)"
+  puts "eco: pass $pass: $unrouted nets without wires, $touched more to route again, $kept keep their wires ($kept_clock clock nets)"
+  if {$unrouted + $touched == 0} {
+    puts "eco: pass $pass changed nothing"
+    return
+  }
+  detailed_route -output_drc $reports/eco_drc_pass$pass.rpt -verbose 1
+  eco_step "detailed route of pass $pass"
+}
+
+# number of passes: the first routes every net again, each later one only the touched nets
+set eco_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 3}]
+
+# Repair buffers a wire longer than this (um). The read address left the spine's strip for lane
+# 0's collars on one BUFx12 over 80 um of M2 and M3 wire, 6.3 kohm and 163 ps (pair-pdn-3).
+set eco_max_wire_length 60
+
+proc eco_repair {reports} {
+  global vt_flavours fill_cells sdc_file
+  set block [ord::get_db_block]
+  set fillers {}
+  foreach vt $vt_flavours {
+    foreach cell $fill_cells {
+      lappend fillers [regsub {_L$} $cell _$vt]
+    }
+  }
+  eco_step start
+
+  define_process_corner -ext_model_index 0 X
+  read_extracted $reports eco_before
+  eco_step extraction
+
+  # The fillers go back only after the last detailed route, so that the second pass has room
+  # for its buffers.
+  remove_fillers
+
+  # The switching ports are found with shift's constraints, in which only scan_mode is held.
+  unset_case_analysis [get_ports scan_en]
+  read_sdc [file join [file dirname $sdc_file] shift.sdc]
+  set held_ports [held_input_ports]
+  read_sdc $sdc_file
+  buffer_logic_inputs $held_ports
+
+  global eco_max_wire_length
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $eco_max_wire_length
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 15
+  repair_shift_hold
+  repair_timing -setup -repair_tns 100
+  detailed_placement
+  eco_step repair
+
+  # every signal wire again
+  # A router patch of only the touched nets read back from the database failed its connectivity
+  # check on kept wires, so every signal net is routed again from a fresh global route.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr routed
+    }
+  }
+  puts "eco: $routed nets to route again"
+  global_route -congestion_report_file $reports/eco_congestion.rpt
+  eco_step "global route"
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  eco_step "second detailed route"
+  eco_step "detailed route"
+
+  # incremental passes
+  # The fresh route moves the clock arrivals, so slew, hold and setup are repaired again on its
+  # own parasitics, and only the nets that each repair touched are routed again. The nets that a
+  # pass changes are repaired on estimates, so the next pass repairs them on their wires.
+  global eco_passes
+  for {set pass 2} {$pass <= $eco_passes} {incr pass} {
+    read_extracted $reports eco_routed_[expr {$pass - 1}]
+    eco_step extraction
+    # A pin swap on a routed net leaves it to the placement estimate until the router takes it
+    # again, which read 36 ps faster than the wire of rd_addr[6] into lane 0's collars
+    # (pair-pdn-3), so these passes swap no pins.
+    eco_incremental_pass $reports $pass {
+      repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $eco_max_wire_length
+      repair_timing -hold -hold_margin 15
+      repair_shift_hold
+      repair_timing -setup -repair_tns 100 -skip_pin_swap
+    } detailed_placement
+  }
 
   filler_placement $fillers
   global_connect

@@ -73,3 +73,27 @@ foreach pair {u_pair_0 u_pair_1 u_pair_2 u_pair_3} {
 }
 close $channel
 puts "flat: $mode $corner ports [exec cat $prefix.ports.txt | wc -l] lines"
+
+# macro inputs
+# The macros' clock runs ahead of their collars' registers, so their hold at FF is read here
+# across the whole design, with the partitions' own parasitics.
+set macro_inputs {}
+foreach pin [get_pins -quiet u_pair_*/u_sram_l*_c*/u_macro/*] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+    lappend macro_inputs $pin
+  }
+}
+set channel [open $prefix.macros.txt w]
+set line "macro_inputs [llength $macro_inputs]"
+foreach delay {max min} {
+  set ends [find_timing_paths -to $macro_inputs -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    append line " $delay none"
+  } else {
+    set worst [lindex $ends 0]
+    append line [format " %s %.1f %s" $delay [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+  }
+}
+puts $channel $line
+close $channel
+puts "flat: $mode $corner $line"
