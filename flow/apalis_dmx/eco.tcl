@@ -51,6 +51,10 @@ if {[info exists ::env(TOP_ECO)] && !$::env(TOP_ECO)} {
   puts "eco: not run (TOP_ECO=0), the routed database goes on unchanged"
 } else {
   set block [ord::get_db_block]
+  # The router works on every marker that the route stage left, not only on the touched nets, and
+  # would run its 64 passes on them (top-route-11 left 4,750), so the pass stops after
+  # TOP_ECO_ROUTE_PASSES passes (5 by default).
+  set eco_route_end_iter [expr {([info exists ::env(TOP_ECO_ROUTE_PASSES)] ? $::env(TOP_ECO_ROUTE_PASSES) : 5) - 1}]
   set_routing_layers -signal M2-M7 -clock M6-M7
   set_global_routing_layer_adjustment M6-M7 0.0
   remove_fillers
@@ -74,7 +78,7 @@ if {[info exists ::env(TOP_ECO)] && !$::env(TOP_ECO)} {
     repair_timing -hold -hold_margin 15
     keep_in_core
     puts "eco: repaired [clock format [clock seconds] -format %H:%M]"
-  } legalize
+  } legalize [list -droute_end_iter $eco_route_end_iter]
   set fillers {}
   foreach vt $vt_flavours {
     foreach cell $fill_cells {

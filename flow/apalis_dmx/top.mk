@@ -86,7 +86,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
 # TOP_ECO=0 passes the routed database on unchanged; TOP_ECO_PASSES sets the number of incremental
 # passes, each in a session of its own. Both settings are part of the stamp.
 TOP_ECO ?= 1
-TOP_ECO_PASSES ?= 2
+TOP_ECO_PASSES ?= 1
 $(TOP_DIR)/eco.sha: $(TOP_DIR)/route.odb FORCE
 	@echo "TOP_ECO=$(TOP_ECO) TOP_ECO_PASSES=$(TOP_ECO_PASSES)" > $(TOP_DIR)/eco_setting.txt
 	$(call top_stamp,$(TOP_DIR)/route.odb $(TOP_DIR)/eco_setting.txt $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \

@@ -167,7 +167,7 @@ proc hold_clock_cells {} {
 # inside an incremental global route and the legalizer after it; then every net whose terminals,
 # guides or cells changed loses its wire, and the detailed router routes those nets again while
 # the others keep theirs.
-proc eco_incremental_pass {reports pass repair legalizer} {
+proc eco_incremental_pass {reports pass repair legalizer {route_options {}}} {
   set block [ord::get_db_block]
   lassign [placement_state] places_before terminals_before
   set held_cells [hold_clock_cells]
@@ -225,12 +225,12 @@ proc eco_incremental_pass {reports pass repair legalizer} {
     puts "eco: pass $pass changed nothing"
     return
   }
-  detailed_route -output_drc $reports/eco_drc_pass$pass.rpt -verbose 1
+  detailed_route -output_drc $reports/eco_drc_pass$pass.rpt -verbose 1 {*}$route_options
   eco_step "detailed route of pass $pass"
 }
 
 # number of passes: the first routes every net again, each later one only the touched nets
-set eco_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 3}]
+set eco_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 4}]
 
 # Repair buffers a wire longer than this (um). The read address left the spine's strip for lane
 # 0's collars on one BUFx12 over 80 um of M2 and M3 wire, 6.3 kohm and 163 ps (pair-pdn-3).
