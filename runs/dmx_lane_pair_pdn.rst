@@ -544,3 +544,103 @@ scan hop, 8 slew pins, IR 0.17% and 0.20%), and it wrote the partition's rows of
 core at the final stage (53% planned), the port registers' clock skew at 13.4 ps (SS) and 13.1 ps
 (FF), and its IR drop at 0.173% and 0.197%. It refuses the top's IR figures, because the top's
 last sign-off report (top-signoff-3) was made against the partition of pair-signoff-3.
+
+ECO in more passes (pair-pdn-3, pair-pdn-4)
+-------------------------------------------
+
+pair-signoff-4 left the read address into lane 0's collars 2.5 ps short. The path is one
+BUFx12 (``wire2837``) at x = 104.5 um driving the four collars' address gates at x = 26 to 31 um
+over 80 um of M2 and M3 wire, 31.7 fF and 6.3 kohm, which gives 163 ps at the first load.
+
+pair-pdn-3 ran the ECO with a third pass, the same as the second (commit aef5be6 without its
+last two changes). The third pass "repaired" that path from -31.8 ps to +4.9 ps by swapping the
+input pins of the four AND2x4 address gates, and nothing else::
+
+       0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -31.823 | ... |  8 | u_sram_l0_c0/addr_q\[6\]_reg/D
+    final |  0 |  0 |  0 |  0 |  8 | +0.0% |   4.942 | ... |  0 | u_sram_l1_c1/addr_q\[4\]_reg/D
+
+A swapped pin takes the net off its extracted parasitics and onto the placement estimate, which
+knows nothing of the 80 um detour on thin metal. Once routed again, the flow read -41.6 ps on
+the same path (-35.9 ps in pair-pdn-2). The ECO now buffers every wire over 60 um
+(``repair_design -max_wire_length 60``) and swaps no pins in its incremental passes.
+
+pair-pdn-4 ran that flow (commit aef5be6, four threads). The first pass found 305 long wires and
+put 315 buffers on them, and the three passes converged::
+
+    eco: eco_routed_1 worst slack max -91.9 tns max -1956.6 worst slack min -12.1 tns min -175.9
+    eco: pass 2: 4729 nets without wires, 84 more to route again, 24870 keep their wires (478 clock nets)
+    eco: eco_routed_2 worst slack max -28.9 tns max -230.3 worst slack min 13.8 tns min 0.0
+    eco: pass 3: 889 nets without wires, 0 more to route again, 28819 keep their wires (673 clock nets)
+    finish: worst slack max -0.7 tns max -0.7 worst slack min 10.2 tns min 0.0  Design area 9766 um^2 59% utilization.
+
+(The ECO's figures are read against ``repair.sdc``, which asks 30 ps more of the spine inputs.)
+Its whole sign-off run (``-j 4``, 28 minutes) met setup and hold in every mode and corner for the
+first time::
+
+    SIGNOFF FAIL dmx_lane_pair (not signed off): 25 passed; failed: slack; open: electrical; ...
+    fail pending/*: nothing fails under the pending row dmx_lane_pair:slack: remove the row
+    fail slew/func/SS: 17 pins over; worst gen_lane[1].u_lane/_3575_/B 0.5335 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - pair-pdn-2 (pair-signoff-4)
+     - pair-pdn-4
+   * - setup at SS
+     - -2.5 ps (5 endpoints)
+     - +1.3 ps
+   * - hold at FF
+     - -2.7 ps (1 endpoint)
+     - +14.8 ps
+   * - slew at SS
+     - 8 pins, worst 379 ps
+     - 17 pins, worst 534 ps
+   * - power
+     - 77.026 mW
+     - 77.156 mW
+
+The worst slew pin is the single load of ``gen_lane[1].u_lane/_1825_``, a NAND2x2 at (104, 53) um
+driving an OA21x2 at (81, 20) um through 40 fF of wire, about four times the Manhattan length.
+The third pass changed the net on the placement estimate, and its route took the detour. The
+slew misses are all of that kind, so the ECO now runs a fourth pass (pair-pdn-5).
+
+The routed macro clock came out later in pair-pdn-4. Its trunk's wire rose from 3.4 to 5.0 kohm in
+the first pass's full reroute (24.7 and 23.5 fF), and the least lead of a macro over its collar's
+earliest register at FF fell from 45.4 ps (pair-pdn-2) to 29.4 ps (``scripts/targets/macro_clock.py``,
+``u_sram_l1_c3``). Hold at the macro inputs is met in sign-off at every corner.
+
+Fourth pass (pair-pdn-5, pair-signoff-6)
+----------------------------------------
+
+pair-pdn-5 is pair-pdn-4 with a fourth pass (commit eefa64c, four threads); its first three
+passes repeated pair-pdn-4's exactly. The fourth routed 23 nets again and left the flow's figures
+as they were::
+
+    eco: eco_routed_3 worst slack max 0.7 tns max 0.0 worst slack min 15.0 tns min 0.0
+    eco: pass 4: 23 nets without wires, 0 more to route again, 29686 keep their wires (709 clock nets)
+    finish: worst slack max -0.7 tns max -0.7 worst slack min 10.2 tns min 0.0  Design area 9766 um^2 59% utilization.
+
+Its build is now main's partition, and its whole sign-off run with ``--record`` (pair-signoff-6,
+``-j 4``) reads::
+
+    SIGNOFF FAIL dmx_lane_pair (not signed off): 25 passed; failed: slack; open: electrical; ...
+    fail pending/*: nothing fails under the pending row dmx_lane_pair:slack: remove the row
+    fail slew/func/SS: 17 pins over; worst gen_lane[1].u_lane/_3575_/B 0.5335 ns (at most 0.32)
+
+Setup (+1.3 ps at SS) and hold (+14.7 ps at FF) are met in every mode, so the slack row is gone
+from ``signoff/pending``. The fourth pass left the 17 slew pins exactly as they were. Its
+``repair_design`` counted 75 nets over the ECO's 256 ps target and changed none of them::
+
+    final |     +0.0% |       0 |       0 |            75 |         0
+    [INFO RSZ-0034] Found 75 slew violations.
+
+The repair finds the violation on the extracted wire but sizes its fix on the placement estimate of
+the net, which for ``gen_lane[1].u_lane/_1825_`` is 56 um of Manhattan wire where the route holds
+40 fF. The ECO therefore ends with a pass that puts a BUFx4f midway between the driver and each
+load over 300 ps on the extracted parasitics, and routes both halves again (``buffer_detours`` in
+``flow/common/eco.tcl``). On pair-pdn-5's final database it finds 18 such loads. That pass is run
+as pair-pdn-6.
+
+The utilization is 59.3% of the core at the final stage, and the least macro clock lead at FF is
+29.4 ps, as in pair-pdn-4.

@@ -544,13 +544,58 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 79,095 um2
    * - top-route-11
      - top, from top-cts-11, 13 detailed-route passes, no timing ECO
-     - global route (repair and detailed route not finished)
-     - -66.9 (before repair)
-     - -2,835.5
-     - -15.9
+     - global route, repair and detailed route
+     - -28.4 after repair (-867.7 on the flow's extraction of the routed top)
+     - -173.7
+     - +10.0 (shift +10.0); -147.2 extracted
      - 0 (after 21 extra iterations)
+     - 4,750
+     - wire 1,404,908 um at global route; markers in the south band (x 400-420 um, 2,707)
+   * - top-eco-1
+     - top, commit aef5be6, one incremental ECO pass on top-route-11 with the partition of pair-pdn-4
+     - ECO repair, stopped in its detailed route
      - 
-     - wire 1,404,908 um
+     - 
+     - 
+     - 
+     - 
+     - 1,036 buffers, 1,137 resized, 18,153 hold buffers, 39,585 nets to route again
+   * - pair-pdn-3
+     - partition, the ECO with a third pass (from pair-pdn-2's route)
+     - ECO, final stage, GDS, views
+     - -41.6 (flow; pin swaps read on the estimate)
+     - -164.9
+     - +9.7
+     - 
+     - 0
+     - 
+   * - pair-pdn-4
+     - partition, commit aef5be6 (60 um wire limit, no pin swaps in later passes)
+     - ECO, final, GDS, views; whole sign-off run (-j 4)
+     - +1.3 (sign-off; -0.7 on the flow's extraction)
+     - 0
+     - +14.8
+     - 
+     - 0
+     - 17 slew pins, worst 534 ps; macro lead 29.4 ps at FF
+   * - pair-pdn-5
+     - partition, commit eefa64c (fourth ECO pass)
+     - ECO, final, GDS, views
+     - -0.7 (flow)
+     - -0.7
+     - +10.2
+     - 
+     - 0
+     - 
+   * - pair-signoff-6
+     - partition, the build of pair-pdn-5 on main, with --record
+     - whole sign-off run, SIGNOFF FAIL (the slack row only, since removed) and OPEN (electrical)
+     - +1.3
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 17 slew pins, worst 534 ps; IR 0.17% / 0.20%
    * - top-ir-1
      - top, the routed top of top-route-9 with candidate grids in a session of its own
      - static IR analysis of 16 grids
@@ -580,8 +625,8 @@ Records
   the partition (pair-backend and pair-backend-2), with the fix of the 61 route markers left by
   lane pins on the M5 supply straps.
 * ``dmx_lane_pair_signoff.rst``: the partition's whole sign-off runs (pair-signoff-1 and -2).
-* ``dmx_lane_pair_pdn.rst``: the partition's power grid, scan-enable tree and read-address repair
-  (pair-pdn), in a working copy that is not yet on main.
+* ``dmx_lane_pair_pdn.rst``: the partition's power grid, scan-enable tree, read-address repair and
+  ECO passes (pair-pdn, pair-pdn-2 to pair-pdn-5, pair-signoff-4 to pair-signoff-6).
 * ``top_place.rst``: the top's floorplan, placement, scan and clock-tree runs (top-floorplan-2,
   top-place-1 to 5, top-cts-1) and its route as far as it went.
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of
@@ -595,7 +640,7 @@ Records
 * ``top_route.rst``: the partition clock nets at global route, the clock-tree stage's
   partition clock drivers, the top's detailed route and the scan lockup paths (top-groute-diag,
   top-cts-2, top-route-3, top-cts-3, top-cts-4, top-route-4, top-place-9, top-cts-5, top-route-5,
-  top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11,
+  top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1,
   top-groute-9, top-groute-9a, top-route-9).
 * ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1).
 * ``gmp_pipeline.rst``: the spine's timing change after the RTL freeze and its checks

@@ -671,3 +671,52 @@ converged with no overflow after 21 extra iterations, on 1,404,908 um of wire ov
 
 (top-route-9: -134.8 ps and -13.1 ps at the same point). Its repair at global route and the
 detailed route had not finished at the time of this record.
+
+Route of every change (top-route-11)
+------------------------------------
+
+The route stage of top-cts-11 ran again from its start, since the first run had ended with the
+session. It repeated the first run's figures exactly (10 threads), then finished::
+
+    route: global route worst slack max -66.9 tns max -2835.5 worst slack min -15.9 tns min -955.9
+    route: after repair worst slack max -28.4 tns max -173.7 worst slack min 10.0 tns min 0.0  shift worst slack min 10.0
+    route: detailed route passes 0 to 12
+
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+router markers      pass 0  1       2       3       4       5       6       7       8       9       10      11      12
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+top-route-9         72,411  31,305  29,560  10,522  8,275   7,499   6,805   6,670   6,515   --      --      --      --
+top-route-11        92,940  51,075  51,059  17,710  11,629  8,960   7,620   7,166   6,636   6,000   5,696   5,152   4,750
+==================  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The thirteen passes took 200 minutes on 10 threads (top-route-6: 146), and the last two 27
+minutes each, most of it in a few workers on the dense regions. The markers no longer sit in the spine's south-west corner
+(x = 300 to 320 um, y = 0 to 20 um, 5,535 of 6,515 in top-route-9). They moved east along the
+south edge, into the band of the lane crossbar and the ODU output registers that top-place-13
+showed at 40 to 60% density::
+
+    region (20 um bins)         markers
+    x 400-420, y 0-20           2,707
+    x 360-380, y 60-80            789
+    x 300-320, y 100-120          534
+    x 300-320, y 120-140          207
+    x 400-420, y 20-40            196
+    types: EOL keep-out 2,243, short 1,048, EOL spacing 535, metal spacing 525, cut spacing 326
+    layers: M2 1,685, M3 1,165, M4 1,117, M5 335
+
+Extraction of the routed database shows what the detours there cost. The ECO read -867.7 ps of
+setup on ``odu_data[987]``, whose register's clock arrives at 980.7 ps at SS (825.8 ps mean after
+the tree) and whose output buffer takes 658 ps, and -147.2 ps of hold at FF on ``lane_data`` into
+``u_pair_3``, against -28.4 ps and +10.0 ps on the global-route estimate::
+
+    eco: pass 1 reads build/apalis_dmx_v8/route.odb: setup -867.7 ps, hold -147.2 ps, 4387 slew misses at the flow's extraction
+
+The top's ECO (one incremental pass, commit aef5be6) put in 1,036 buffers for slew and long
+wires, resized 1,137 cells and inserted 18,153 hold buffers for 4,090 endpoints, then left
+39,585 nets to the router. The router took up every marker of the route as well, and would have
+run its 64 passes; the pass was stopped 17 minutes into its detailed route. The ECO now stops the
+router after ``TOP_ECO_ROUTE_PASSES`` passes (5), which has not been run. The routed database
+went to the final stage and sign-off without an ECO.
+
+The cause to fix next is the placement of the south band, not the ECO. The corner blockage of
+top-place-13 cleared the south-west corner, and the crossbar band took its place.

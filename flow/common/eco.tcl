@@ -229,6 +229,37 @@ proc eco_incremental_pass {reports pass repair legalizer {route_options {}}} {
   eco_step "detailed route of pass $pass"
 }
 
+# detoured nets
+# repair_design judges a routed net's slew on the placement estimate, so a net whose route took a
+# detour keeps its slew (gen_lane[1].u_lane/_1825_ in pair-pdn-5: 40 fF of wire between cells 56 um
+# apart, 534 ps at its load). Each load pin over the limit on the extracted parasitics gets a buffer
+# midway between its driver and itself, and both halves are routed again.
+proc buffer_detours {limit cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+      continue
+    }
+    set load [sta::sta_to_db_pin $pin]
+    set driver [sta::sta_to_db_pin [lindex $drivers 0]]
+    lassign [$load getAvgXY] found load_x load_y
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pin -location [list $x $y] \
+      -buffer_name detour_buffer_$count -net_name detour_net_$count
+    incr count
+  }
+  puts "eco: $count loads over $limit ps buffered midway"
+}
+
 # number of passes: the first routes every net again, each later one only the touched nets
 set eco_passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 4}]
 
@@ -309,6 +340,14 @@ proc eco_repair {reports} {
       repair_timing -setup -repair_tns 100 -skip_pin_swap
     } detailed_placement
   }
+
+  # The last pass buffers the detoured nets, 20 ps inside the slew limit of sign-off.
+  set pass [expr {$eco_passes + 1}]
+  read_extracted $reports eco_routed_$eco_passes
+  eco_step extraction
+  eco_incremental_pass $reports $pass {
+    buffer_detours 300 BUFx4f_ASAP7_75t_R
+  } detailed_placement
 
   filler_placement $fillers
   global_connect

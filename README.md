@@ -14,48 +14,41 @@ The routed partition (run pair-pdn-2): eight SRAM macros in four columns hanging
 south edge, pin channels between facing columns, the 12 um street between the macro rows, the
 lanes' search logic in the north band and the spine-facing strip on the east edge.
 
-**Status: not signed off.** The partition of run pair-pdn-2 (new M5 grid, scan-enable tree and a
-two-pass timing ECO) is main's partition build. Its sign-off run leaves setup -2.5 ps on the read
-address into lane 0's collars (5 endpoints), hold -2.7 ps on one scan hop and 8 pins over the slew
-limit open, and its IR drop (0.17% and 0.20%) now meets the partition's 0.3% share
-(`runs/dmx_lane_pair_pdn.rst`). After the RTL freeze at commit c61f222, two spine changes with
-named reasons from the placed-timing reports (commits b6aed7e and 67ab328) brought the top's
-placed timing from -286.6 ps to +0.4 ps (run top-place-8).
+**Status: not signed off.** The partition of run pair-pdn-5 (M5 grid, scan-enable tree and a
+timing ECO in four passes) is main's partition build. Its sign-off run (pair-signoff-6) meets
+setup (+1.3 ps) and hold (+14.7 ps) in every mode and corner for the first time, and its IR drop
+(0.17% and 0.20%) meets the partition's 0.3% share. Open are 17 pins over the slew limit (worst
+534 ps), on nets whose route took a detour after the ECO changed them, and the macros' early
+clock, whose least lead at FF fell to 29.4 ps against 45 ps when the ECO routed the macro trunk
+again (`runs/dmx_lane_pair_pdn.rst`). After the RTL freeze at commit c61f222, two spine changes
+with named reasons from the placed-timing reports (commits b6aed7e and 67ab328) brought the
+top's placed timing from -286.6 ps to +0.4 ps (run top-place-8).
 
-The latest routed top (top-route-9, no timing ECO, on the partition of pair-signoff-3) went
-through a whole sign-off run (top-signoff-3): 20 checks pass, the grid check now passes, and
-setup (-90.0 ps), hold (-7.6 ps at FF), slew (1,114 pins), the spine's size, IR drop (3.43%
-against the top's 1.7%) and the route, DRC and LVS faults of the spine's south-west corner are
-open. Flat timing of both levels (flat-2) meets setup on every partition port group in all four
-placements, so the partition's port budgets stand. The scan shift through all 24 chains of the
-final netlists passes with no macro enabled. The run also showed four faults of the flow, each
-now fixed: scan_en was buffered as a chain of 19 buffers (-1,345 ps in shift), the lane inputs
-lost their port buffers, the shift repair never saw the hclk-to-clk crossings, and the hclk tree
-ran 560 ps ahead of the core registers in shift. The south-west corner was packed because the
-scan flops were swapped in after placement and the flops behind the west partition's pins meet
-the ODU output flops there; the scan flops are now swapped before placement and the global
-placer is held to half of the corner. The ODU pins now stand bit by bit across the eight blocks,
-after a block-by-block order overflowed the global route (top-pins-1), and a new top grid brings
-the top's IR drop to 1.13% and 0.79% in our own analysis of the routed top (top-ir-1,
-`runs/top_grid.rst`). A top run with all of these changes against the new partition
-(top-place-13) reads -4.9 ps at placement and -16.7 ps with hold met in both modes after its
-tree (top-cts-11); it has not been routed yet, and its figures are in `runs/top_route.rst`. Every open item stands in `signoff/pending` and in the runs table.
+The top with every change of the last runs (scan twins before placement, the south-west corner
+blockage, held port buffers, the scan_en tree, the delayed hclk tree, bit-ordered ODU pins and
+the new grid; top-place-13, top-cts-11) was routed in 13 passes (top-route-11). The south-west
+corner is clear, but 4,750 router markers remain, 2,707 of them in the band of the lane crossbar
+and the ODU output registers along the south edge (x = 400 to 420 um), and the detours there cost
+-867.7 ps of setup and -147.2 ps of hold on the flow's extraction. Its timing ECO was stopped in
+a detailed route that took up every marker, so the routed top went to sign-off without an ECO
+(`runs/top_route.rst`). The scan shift through all 24 chains of its final netlist passes with no
+macro enabled. Every open item stands in `signoff/pending` and in the runs
+table.
 
 ![Routed top](runs/apalis_dmx_route.png)
 
-The routed top (run top-route-9): the four partitions, the east pair mirrored, with the spine
-between them and the fly-over wires on M6 and M7. This top has the old grid and the old
-partition.
+The routed top (run top-route-11): the four partitions, the east pair mirrored, with the spine
+between them and the fly-over wires on M6 and M7.
 
 ## Targets
 
 Figures come from the runs in `runs/index.rst`, each on the commit and flow that its record names;
-the partition's latest are from pair-pdn-2 and the top's from top-route-9 and top-signoff-3. SRAM figures rest on its abstract, typical-only
+the partition's latest are from pair-pdn-5 and pair-signoff-6 and the top's from top-route-11 and top-signoff-3. SRAM figures rest on its abstract, typical-only
 model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | setup -2.5 ps in func (5 endpoints, read address into lane 0's collars), met in mbist and shift; hold -2.7 ps at FF (one scan hop) (sign-off) | pair-pdn-2 |
+| core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | met in every mode: setup +1.3 ps at SS, hold +14.7 ps at FF (sign-off); 17 pins over the slew limit | pair-pdn-5, pair-signoff-6 |
 | core clock, top | as above | routed top of top-route-9, no ECO (sign-off): setup -90.0 ps in func (561 endpoints, GMP decoder), output -43.5 ps, hold -7.6 ps at FF; in shift -1,345 ps on scan_en and hold -423 ps on the AHB crossings, both from flow faults since fixed (scan_en tree +1,355 ps at placement in top-place-12; hclk tree delayed, shift hold +10.0 ps in top-cts-10b). Flat across both levels: -134.4 ps func, every partition port group met in setup. With every change against the new partition: -4.9 ps placed, -16.7 ps after the tree, hold +8.6 ps and shift hold +10.0 ps (not routed) | top-signoff-3, flat-2, top-place-12, top-cts-10b, top-place-13, top-cts-11 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
@@ -65,17 +58,17 @@ model and are estimates.
 | mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | CI on commit 67c587f, top again on a17b813 |
 | partition cells | about 24,000 | 23,667 synthesized, 22,216 in the final netlist without buffers and ties | pair-signoff-2 |
 | spine cells | about 19,000 (sign-off bar 57,000) | 73,527 synthesized (76,031 at the freeze) | top-synth-4 |
-| partition utilization | 53% | 53.0% at placement, 58.8% at the final stage (`scripts/targets/utilization.py`) | pair-backend-2, pair-pdn-2 |
+| partition utilization | 53% | 53.0% at placement, 59.3% at the final stage (`scripts/targets/utilization.py`) | pair-backend-2, pair-pdn-5 |
 | top outline | about 5:1, one partition high, channels at most 12 um | 718 x 141 um (5.1:1), channels 11.976 um | top-floorplan-2 |
 | scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 DLLx1 lockup latches; partition 6 chains of 855/856 | top-route-9, pair-backend-2 |
-| macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains (31,411 flops) of the final netlists, `scripts/scan_shift.py` | top-route-9 |
-| early macro clock | at least 45 ps ahead of the collar registers at FF | 49.2 ps at FF, 81.3 ps at SS | pair-backend-2 |
+| macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains of the final netlists, `scripts/scan_shift.py` | top-route-11 with pair-pdn-5 |
+| early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 29.4 ps at FF, 47.9 ps at SS (open; 45.4 ps at FF in pair-pdn-2), mean-based 45.5 ps at FF (`scripts/targets/macro_clock.py`) | pair-pdn-5 |
 | top constraints | `signoff run --early` | passes on the placed top and on the top after its tree (5 checks each), and on the placed partition | top-place-8, top-cts-3, CI |
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
 | SLVT share | at most 28% of cells | 0% at both levels and assembled (no SLVT cell used) | top-route-9, pair-backend-2 |
 | static IR drop | 2% per rail, split 1.7% top and 0.3% partition | partition VDD 0.17%, VSS 0.20% (met); top VDD 3.43%, VSS 3.25% on the grid of top-route-9 (open); the top grid of commit 801627f reads 1.13% and 0.79% in our own analysis and is not routed yet | pair-pdn-2, top-signoff-3, top-ir-1 |
-| top routing | no overflow, no DRC marker | top-route-9: 0 overflow at global route, 6,515 markers after pass 8, 5,535 of them in the spine's south-west corner; sign-off drc and lvs open (113 shorts). top-route-10 (corner blockage, block-ordered ODU pins) was stopped after pass 1 with 58,682 markers; bit-ordered pins route globally clean with the blockage | top-route-9, top-signoff-3, top-route-10, top-pins-1 |
-| partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc and lvs pass | pair-pdn-2 |
+| top routing | no overflow, no DRC marker | top-route-11: 0 overflow at global route (21 extra iterations), 4,750 markers after 13 passes, 2,707 of them in the south band at x = 400 to 420 um; the south-west corner of top-route-9 (5,535 of its 6,515) is clear. | top-route-11 |
+| partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc and lvs pass | pair-pdn-5, pair-signoff-6 |
 
 ## RTL freeze
 
@@ -125,7 +118,8 @@ scripts on their hand-written cases.
 
 `make final-pair gds-pair views-pair` builds the partition to GDS and timing views, and
 `make top-gds` the top, each stage into `build/` and again only when the content of one of its
-inputs changes. `TOP_ECO=0` passes the routed top to the final stage without the timing ECO,
+inputs changes. `TOP_ECO=0` passes the routed top to the final stage without the timing ECO, whose passes
+(`TOP_ECO_PASSES`, one by default) each route again only the nets they touched,
 and `make top-place-picture` draws the placed top into `runs/`. `FLOW_THREADS` sets the
 OpenROAD thread count of the partition's stages (8 by default). `make signoff` builds both
 levels, runs the sign-off of each, then flat timing, the hand-off views, the scan shift through
