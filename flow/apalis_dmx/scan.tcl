@@ -96,6 +96,42 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr total $length
 }
 
+# synchronizer stages at a chain's clock changes
+# A lockup latch counts as a second load of the flop before it, so a synchronizer's first stage
+# there breaks its single-load rule (top-signoff-4: u_ready_sync.stage_1_reg ended chain 23 ahead
+# of the latch into u_pair_3). The nearest other flop of the same clock takes that place.
+proc first_stage {flop} {
+  return [string match {*_sync.stage_1_reg} [$flop getName]]
+}
+
+proc clear_sync_boundaries {segment} {
+  global clock_of
+  set count [llength $segment]
+  for {set index 0} {$index < $count} {incr index} {
+    set flop [lindex $segment $index]
+    set clock [lindex [dict get $clock_of [$flop getName]] 0]
+    set next_clock [expr {$index + 1 < $count ? [lindex [dict get $clock_of [[lindex $segment [expr {$index + 1}]] getName]] 0] : ""}]
+    if {$next_clock eq $clock || ![first_stage $flop]} {
+      continue
+    }
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set candidate [lindex $segment $other]
+      if {[lindex [dict get $clock_of [$candidate getName]] 0] ne $clock} {
+        set other -1
+        break
+      }
+      if {![first_stage $candidate]} {
+        break
+      }
+    }
+    if {$other < 0} {
+      error "no flop of the clock of [$flop getName] can follow it in its chain"
+    }
+    set segment [linsert [lreplace $segment $other $other] $index $candidate]
+  }
+  return $segment
+}
+
 # segment order
 # The core-clock flops are cut into 24 bands of rows from south to north, one for each chain, and
 # the AHB-clock flops follow at the end of the last chains, so that the clock changes only once.
@@ -163,7 +199,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$last > $clk_count} {
     lappend segment {*}[lrange $hclk_walk [expr {max($first, $clk_count) - $clk_count}] [expr {$last - $clk_count - 1}]]
   }
-  lappend segments $segment
+  lappend segments [clear_sync_boundaries $segment]
   set first $last
 }
 
