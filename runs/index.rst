@@ -595,7 +595,7 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - +14.7
      - 0
      - 0
-     - 17 slew pins, worst 534 ps; IR 0.17% / 0.20%
+     - 17 slew pins, worst 534 ps; IR 0.18% / 0.19%
    * - top-ir-1
      - top, the routed top of top-route-9 with candidate grids in a session of its own
      - static IR analysis of 16 grids

@@ -17,7 +17,7 @@ lanes' search logic in the north band and the spine-facing strip on the east edg
 **Status: not signed off.** The partition of run pair-pdn-5 (M5 grid, scan-enable tree and a
 timing ECO in four passes) is main's partition build. Its sign-off run (pair-signoff-6) meets
 setup (+1.3 ps) and hold (+14.7 ps) in every mode and corner for the first time, and its IR drop
-(0.17% and 0.20%) meets the partition's 0.3% share. Open are 17 pins over the slew limit (worst
+(0.18% and 0.19%) meets the partition's 0.3% share. Open are 17 pins over the slew limit (worst
 534 ps), on nets whose route took a detour after the ECO changed them, and the macros' early
 clock, whose least lead at FF fell to 29.4 ps against 45 ps when the ECO routed the macro trunk
 again (`runs/dmx_lane_pair_pdn.rst`). After the RTL freeze at commit c61f222, two spine changes
