@@ -596,6 +596,24 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 0
      - 0
      - 17 slew pins, worst 534 ps; IR 0.18% / 0.19%
+   * - top-signoff-4
+     - top, the routed top of top-route-11 without an ECO, with the partition of pair-pdn-5, --record
+     - whole sign-off run, SIGNOFF FAIL (crossings, clocks; power, ir and levels read no partition report)
+     - -466.4 (output -836.2)
+     - 
+     - -128.2
+     - 
+     - 4,750
+     - 4,387 slew pins, port clock skew 154.8 ps, 177 LVS shorts, 38 M9 straps over 2 um
+   * - flat-3
+     - both levels, top-route-11 and pair-pdn-5, FLAT_JOBS=2
+     - flat timing in every mode at SS and FF, macro inputs
+     - -906.0 (func SS)
+     - -86,323.2
+     - -127.7 (FF)
+     - 
+     - 
+     - macro inputs hold +18.0 ps at FF, +74.5 ps at SS
    * - top-ir-1
      - top, the routed top of top-route-9 with candidate grids in a session of its own
      - static IR analysis of 16 grids
@@ -632,7 +650,7 @@ Records
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of
   the top's shift simulation.
 * ``top_signoff.rst``: the top's first whole sign-off run, flat timing and the hand-off views
-  (top-signoff-1, top-signoff-2, top-signoff-3, flat-1, flat-2) and the scan-input setting of equiv and rtl (equiv-2,
+  (top-signoff-1 to top-signoff-4, flat-1 to flat-3) and the scan-input setting of equiv and rtl (equiv-2,
   rtl-2).
 * ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by
   ``signoff run --record``.

@@ -224,3 +224,67 @@ segments and the lockup latches of the new scan stage shift correctly.
 and ``TOP_REPORT``) read top-signoff-3 for the IR lines: SLVT 0% at both levels, 24 chains
 within 0.23%, read latency 7 cycles, and the top's drop of 3.43% (VDD) and 3.25% (VSS) over its
 1.7% share, 4.0% with the partition's 0.569% (``runs/targets_excerpt.txt``).
+
+Sign-off of top-route-11 (top-signoff-4)
+----------------------------------------
+
+The routed top of top-route-11, with no timing ECO, went through a whole run with ``--record``
+(``-j 8``, 55 minutes), against the partition of pair-pdn-5::
+
+    SIGNOFF FAIL apalis_dmx (not signed off): 18 passed; failed: crossings, power, clocks; open: size, routing, ir, drc, lvs, slack, electrical, levels; ...
+
+The partition's own run was still writing its report when this one started, so ``power``,
+``ir`` and ``levels`` stopped on "there is no file build/signoff/dmx_lane_pair/report.json".
+They were run again alone once the report stood (top-signoff-4b, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-signoff-3 (top-route-9)
+     - top-signoff-4 (top-route-11)
+   * - setup at SS (func)
+     - -90.0 ps, 561 endpoints
+     - -466.4 ps, 937 endpoints (``odu_data[982]_reg`` to ``frame_phase[72]_reg``)
+   * - output setup at SS
+     - -43.5 ps
+     - -836.2 ps at ``odu_data[987]``, 155 outputs
+   * - hold at FF
+     - -7.6 ps
+     - -128.2 ps, 1,515 endpoints (``lane_data[933]`` into ``u_pair_3``)
+   * - slew and capacitance at SS
+     - 1,114 pins
+     - 4,387 pins (worst 1,836 ps at ``output2157/A``), 151 over capacitance
+   * - port clock skew
+     - met
+     - 154.8 ps against 47.1 ps, 1,024 of 1,096 port registers (the ``odu_data`` registers)
+   * - crossings
+     - met
+     - ``u_ready_sync.stage_1_reg`` feeds the lockup latch ``scan_lockup_23_24``
+   * - router and DRC faults
+     - south-west corner
+     - south band at x = 410 to 420 um, y = 4 to 16 um; 177 LVS shorts
+   * - grid, structure, equiv, rtl, bench, gatesim, mutants, coverage
+     - pass
+     - pass
+
+Nearly every timing and electrical miss lies in the south band. The ``odu_data`` registers there
+see their clock up to 155 ps late, the inverters after them drive up to 82.7 fF
+(``u_spine/_07515_``), and the router's detours left the DRC faults in the same 10 um square
+(30,140 M4 spacing, 46,345 M4 width and 97,159 M5 bend faults). The lane-input hold miss into
+``u_pair_3`` (-128.2 ps) read +10.0 ps on the route stage's estimate.
+
+Two faults are the flow's own. The chain stitching put a synchronizer's first stage ahead of a
+lockup latch (fixed in ``flow/apalis_dmx/scan.tcl``, commit ef0c767, not yet run through the
+top). The grid's M9 straps of 6.4 um break the kit's 2 um limit on M9 width (``M9.W.5``, 38
+shapes), which our own IR analysis of top-ir-1 could not see. They must become narrower straps
+in groups before the next floorplan.
+
+Flat timing of this top with the partition of pair-pdn-5 (flat-3, ``FLAT_JOBS=2``) reads -906.0 ps
+of setup and -114.6 ps of hold in func at SS, and -127.7 ps of hold at FF, all in the top. The
+macros' inputs meet hold at every corner, by 18.0 ps at FF at the least
+(``u_pair_3/u_sram_l0_c0/u_macro/addr_in[4]``) and 74.5 ps at SS, which answers the flat hold run
+asked for the early macro clock at the lead of 29.4 ps. The partition's port groups miss where
+the top does (u_pair_3's lane inputs -127.7 ps hold at FF, its spine outputs -94.8 ps setup at
+SS), so the hand-off budgets were not written again from this run. The scan shift through all 24
+chains of the final netlists of top-route-11 and pair-pdn-5 passes with no macro enabled.

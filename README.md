@@ -32,8 +32,13 @@ and the ODU output registers along the south edge (x = 400 to 420 um), and the d
 -867.7 ps of setup and -147.2 ps of hold on the flow's extraction. Its timing ECO was stopped in
 a detailed route that took up every marker, so the routed top went to sign-off without an ECO
 (`runs/top_route.rst`). The scan shift through all 24 chains of its final netlist passes with no
-macro enabled. Every open item stands in `signoff/pending` and in the runs
-table.
+macro enabled. Its whole sign-off run (top-signoff-4) ends SIGNOFF FAIL: 18 checks pass, among
+them grid, equiv, rtl, bench, gatesim and mutants; setup (-466.4 ps), output setup (-836.2 ps),
+hold (-128.2 ps at FF), slew (4,387 pins), port clock skew (154.8 ps) and the route, DRC and LVS
+faults all sit in the south band. It also found two faults of the flow: a synchronizer's first
+stage ahead of a lockup latch in the scan chains (fixed in the scan stage, not yet run) and M9
+straps of 6.4 um in the top grid against the kit's 2 um limit (`runs/top_signoff.rst`). Every
+open item stands in `signoff/pending` and in the runs table.
 
 ![Routed top](runs/apalis_dmx_route.png)
 
@@ -43,13 +48,13 @@ between them and the fly-over wires on M6 and M7.
 ## Targets
 
 Figures come from the runs in `runs/index.rst`, each on the commit and flow that its record names;
-the partition's latest are from pair-pdn-5 and pair-signoff-6 and the top's from top-route-11 and top-signoff-3. SRAM figures rest on its abstract, typical-only
+the partition's latest are from pair-pdn-5 and pair-signoff-6 and the top's from top-route-11 and top-signoff-4. SRAM figures rest on its abstract, typical-only
 model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | met in every mode: setup +1.3 ps at SS, hold +14.7 ps at FF (sign-off); 17 pins over the slew limit | pair-pdn-5, pair-signoff-6 |
-| core clock, top | as above | routed top of top-route-9, no ECO (sign-off): setup -90.0 ps in func (561 endpoints, GMP decoder), output -43.5 ps, hold -7.6 ps at FF; in shift -1,345 ps on scan_en and hold -423 ps on the AHB crossings, both from flow faults since fixed (scan_en tree +1,355 ps at placement in top-place-12; hclk tree delayed, shift hold +10.0 ps in top-cts-10b). Flat across both levels: -134.4 ps func, every partition port group met in setup. With every change against the new partition: -4.9 ps placed, -16.7 ps after the tree, hold +8.6 ps and shift hold +10.0 ps (not routed) | top-signoff-3, flat-2, top-place-12, top-cts-10b, top-place-13, top-cts-11 |
+| core clock, top | as above | routed top of top-route-11, no ECO (sign-off): setup -466.4 ps in func (937 endpoints), output -836.2 ps, hold -128.2 ps at FF (1,515 endpoints), nearly all in the south band where the route detoured; flat -906.0 ps and -127.7 ps. top-route-9 read -90.0 ps, -43.5 ps and -7.6 ps (top-signoff-3) | top-signoff-4, flat-3, top-signoff-3 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
@@ -67,7 +72,7 @@ model and are estimates.
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
 | SLVT share | at most 28% of cells | 0% at both levels and assembled (no SLVT cell used) | top-route-9, pair-backend-2 |
 | static IR drop | 2% per rail, split 1.7% top and 0.3% partition | partition VDD 0.17%, VSS 0.20% (met); top VDD 3.43%, VSS 3.25% on the grid of top-route-9 (open); the top grid of commit 801627f reads 1.13% and 0.79% in our own analysis and is not routed yet | pair-pdn-2, top-signoff-3, top-ir-1 |
-| top routing | no overflow, no DRC marker | top-route-11: 0 overflow at global route (21 extra iterations), 4,750 markers after 13 passes, 2,707 of them in the south band at x = 400 to 420 um; the south-west corner of top-route-9 (5,535 of its 6,515) is clear. | top-route-11 |
+| top routing | no overflow, no DRC marker | top-route-11: 0 overflow at global route (21 extra iterations), 4,750 markers after 13 passes, 2,707 of them in the south band at x = 400 to 420 um; the south-west corner of top-route-9 (5,535 of its 6,515) is clear. Sign-off: routing 4 of 40 rules, DRC faults in the south band and 38 M9 straps over 2 um, 177 LVS shorts | top-route-11, top-signoff-4 |
 | partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc and lvs pass | pair-pdn-5, pair-signoff-6 |
 
 ## RTL freeze
