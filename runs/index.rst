@@ -605,6 +605,15 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 4,750
      - 4,387 slew pins, port clock skew 154.8 ps, 177 LVS shorts, 38 M9 straps over 2 um
+   * - top-signoff-4b
+     - top, as top-signoff-4, --only levels,power,ir once the partition's report stood
+     - power, IR and levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR 1.07% / 0.82% (met, row removed); power 345.4 mW at TT; levels open on the partition
    * - flat-3
      - both levels, top-route-11 and pair-pdn-5, FLAT_JOBS=2
      - flat timing in every mode at SS and FF, macro inputs

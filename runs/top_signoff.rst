@@ -288,3 +288,25 @@ asked for the early macro clock at the lead of 29.4 ps. The partition's port gro
 the top does (u_pair_3's lane inputs -127.7 ps hold at FF, its spine outputs -94.8 ps setup at
 SS), so the hand-off budgets were not written again from this run. The scan shift through all 24
 chains of the final netlists of top-route-11 and pair-pdn-5 passes with no macro enabled.
+
+Power, IR and levels again (top-signoff-4b)
+-------------------------------------------
+
+``signoff run signoff/apalis_dmx.toml --only levels,power,ir`` (``-j 3``, 10 minutes) on the same
+databases, with the partition's report in place::
+
+    PASS  power        4 of 4 items passed, 355 s
+    FAIL  ir           2 of 3 items passed, 586 s
+            fail pending/*: nothing fails under the pending row apalis_dmx:ir: remove the row
+    drop/VDD pass 1.0663 % (at most 1.7), 7.46 mV at clkbuf_leaf_804_clk_tap_regs (423.036, 2.16)
+    drop/VSS pass 0.822 % (at most 1.7), 5.75 mV at clkload247 (365.202, 121.23)
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail dmx_lane_pair: build/signoff/dmx_lane_pair/report.json says FAIL
+
+The top grid of commit 801627f meets the top's 1.7% share in sign-off (3.43% and 3.25% in
+top-signoff-3), close to the 1.13% and 0.79% that our own analysis gave it in top-ir-1. With the
+partition's 0.18% and 0.19% the two levels add to 1.24% and 1.02% against 2%
+(``scripts/targets/run_all.sh``, ``runs/targets_excerpt.txt``). The ``ir`` and ``ir_split`` rows are
+gone from ``signoff/pending``. The M9 straps that carry this result are 6.4 um wide and break
+``M9.W.5`` (above), so the grid must reach the same drop with straps of at most 2 um. The power
+of the whole top at TT is 345.4 mW, each partition counted with the 77.16 mW of its own run.
