@@ -644,3 +644,74 @@ as pair-pdn-6.
 
 The utilization is 59.3% of the core at the final stage, and the least macro clock lead at FF is
 29.4 ps, as in pair-pdn-4.
+
+Detoured nets buffered (pair-pdn-6, pair-signoff-7, pair-signoff-8)
+-------------------------------------------------------------------
+
+pair-pdn-6 ran the ECO of commit cf3ce25 (four passes and the detour pass, four threads); its
+first four passes repeated pair-pdn-5's. The fifth put a BUFx4f midway on 13 loads and routed 56
+nets again::
+
+    eco: 13 loads over 300 ps buffered midway
+    eco: pass 5: 56 nets without wires, 0 more to route again, 29666 keep their wires (708 clock nets)
+    finish: worst slack max -0.3 tns max -0.3 worst slack min 10.0 tns min 0.0  Design area 9767 um^2 59% utilization.
+
+Its build replaced pair-pdn-5's as main's partition. The first whole sign-off run (pair-signoff-7,
+``-j 8``, 22 minutes, ``--record``) passed every slew and capacitance item and failed only on the
+pending row that still named them::
+
+    FAIL  electrical   19 of 20 items passed, 141 s
+            fail pending/*: nothing fails under the pending row dmx_lane_pair:electrical: remove the row
+    PASS  slack        54 of 54 items passed, 141 s
+    SIGNOFF FAIL dmx_lane_pair (not signed off): 26 passed; failed: electrical; ...
+
+With the row removed, the run was repeated whole (pair-signoff-8, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - pair-pdn-2
+     - pair-pdn-5
+     - pair-pdn-6
+   * - setup at SS
+     - -2.5 ps
+     - +1.3 ps
+     - +3.3 ps
+   * - hold at FF
+     - -2.7 ps
+     - +14.7 ps
+     - +14.1 ps
+   * - slew pins over 320 ps
+     - 8
+     - 17
+     - 0
+   * - power at TT
+     - 77.026 mW
+     - 77.156 mW
+     - 77.141 mW
+   * - utilization, final stage
+     - 58.8%
+     - 59.3%
+     - 59.3%
+   * - least macro lead at FF
+     - 45.4 ps
+     - 29.4 ps
+     - 28.8 ps
+
+The macros' early clock is still short (28.8 ps at FF against 45 ps). Its trunk is routed again in
+the first pass with every other net, and the route that it gets there is 1.6 kohm longer than the
+route stage's. Hold at the macro inputs is met in sign-off at every corner and in flat timing
+(+18.0 ps at FF in flat-3), so the lead is an open target of the specification, not a sign-off
+miss.
+
+pair-signoff-8 is the same build's whole run with ``--record`` (``-j 10``, 18 minutes), after the
+electrical row went from ``signoff/pending``::
+
+    SIGNOFF PASS dmx_lane_pair: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The partition is signed off at its targets in every check that ``signoff`` makes. Its own targets
+outside sign-off still open are the utilization (59.3% against 53%) and the macros' early clock
+lead (28.8 ps against 45 ps at FF). A top sign-off run of ``levels`` alone (top-signoff-4c) now
+passes on this report, and its pending row is gone. The top of top-signoff-4 was assembled from
+pair-pdn-5, whose layout differs from pair-pdn-6 by the 13 detour buffers and their wires.

@@ -587,6 +587,42 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 0
      - 
+   * - pair-pdn-6
+     - partition, commit cf3ce25 (four passes and the detour pass)
+     - ECO, final, GDS, views
+     - -0.3 (flow)
+     - -0.3
+     - +10.0
+     - 
+     - 0
+     - 13 loads buffered midway; macro lead 28.8 ps at FF
+   * - pair-signoff-7
+     - partition, the build of pair-pdn-6 on main, with --record
+     - whole sign-off run, SIGNOFF FAIL (the electrical row only, since removed)
+     - +3.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - no slew or capacitance miss; 77.141 mW
+   * - pair-signoff-8
+     - partition, the build of pair-pdn-6 on main, electrical row removed, with --record
+     - whole sign-off run, SIGNOFF PASS (27 checks)
+     - +3.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 77.141 mW; IR within 0.3%
+   * - top-signoff-4c
+     - top, --only levels on the report of pair-signoff-8
+     - levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - levels passes; its pending row removed
    * - pair-signoff-6
      - partition, the build of pair-pdn-5 on main, with --record
      - whole sign-off run, SIGNOFF FAIL (the slack row only, since removed) and OPEN (electrical)
@@ -653,7 +689,7 @@ Records
   lane pins on the M5 supply straps.
 * ``dmx_lane_pair_signoff.rst``: the partition's whole sign-off runs (pair-signoff-1 and -2).
 * ``dmx_lane_pair_pdn.rst``: the partition's power grid, scan-enable tree, read-address repair and
-  ECO passes (pair-pdn, pair-pdn-2 to pair-pdn-5, pair-signoff-4 to pair-signoff-6).
+  ECO passes (pair-pdn, pair-pdn-2 to pair-pdn-6, pair-signoff-4 to pair-signoff-8).
 * ``top_place.rst``: the top's floorplan, placement, scan and clock-tree runs (top-floorplan-2,
   top-place-1 to 5, top-cts-1) and its route as far as it went.
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of

@@ -17,15 +17,15 @@ apalis_dmx,wire_length_um,1.27222e+06
 dmx_lane_pair,bench_cycles,20257
 dmx_lane_pair,bench_lane_bits_per_cycle,128
 dmx_lane_pair,bench_march_cycles,2600
-dmx_lane_pair,cell_area_um2,4066.86
+dmx_lane_pair,cell_area_um2,4068.37
 dmx_lane_pair,core_area_um2,16469.3
 dmx_lane_pair,die_area_um2,16747.8
 dmx_lane_pair,excepted_endpoints,0
 dmx_lane_pair,exceptions,4
-dmx_lane_pair,hold_slack_ns,0.014705
+dmx_lane_pair,hold_slack_ns,0.014125
 dmx_lane_pair,period_ns,0.941176
-dmx_lane_pair,power_mw,77.1563
-dmx_lane_pair,setup_slack_ns,0.001318
+dmx_lane_pair,power_mw,77.1411
+dmx_lane_pair,setup_slack_ns,0.003343
 dmx_lane_pair,synth_cells,23667
 dmx_lane_pair,timed_endpoints,38788
-dmx_lane_pair,wire_length_um,214667
+dmx_lane_pair,wire_length_um,213631

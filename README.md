@@ -10,17 +10,18 @@ memory BIST) and a top level (`apalis_dmx`) that holds the spine.
 
 ![Routed lane-pair partition](runs/dmx_lane_pair_route.png)
 
-The routed partition (run pair-pdn-2): eight SRAM macros in four columns hanging from the
+The routed partition (run pair-pdn-6): eight SRAM macros in four columns hanging from the
 south edge, pin channels between facing columns, the 12 um street between the macro rows, the
 lanes' search logic in the north band and the spine-facing strip on the east edge.
 
-**Status: not signed off.** The partition of run pair-pdn-5 (M5 grid, scan-enable tree and a
-timing ECO in four passes) is main's partition build. Its sign-off run (pair-signoff-6) meets
-setup (+1.3 ps) and hold (+14.7 ps) in every mode and corner for the first time, and its IR drop
-(0.18% and 0.19%) meets the partition's 0.3% share. Open are 17 pins over the slew limit (worst
-534 ps), on nets whose route took a detour after the ECO changed them, and the macros' early
-clock, whose least lead at FF fell to 29.4 ps against 45 ps when the ECO routed the macro trunk
-again (`runs/dmx_lane_pair_pdn.rst`). After the RTL freeze at commit c61f222, two spine changes
+**Status: the partition is signed off; the top is not.** The partition of run pair-pdn-6 (M5
+grid, scan-enable tree and a timing ECO in five passes, the last of which buffers detoured nets)
+is main's partition build, and its whole sign-off run ends SIGNOFF PASS with 27 checks
+(pair-signoff-8): setup +3.3 ps at SS and hold +14.1 ps at FF in every mode, no slew miss, IR drop
+0.17% and 0.19% against the partition's 0.3%. Two of its own targets stay open: the utilization
+(59.3% against 53%) and the macros' early clock, whose least lead at FF fell to 28.8 ps against
+45 ps when the ECO routed the macro trunk again; hold at the macro inputs is met
+(`runs/dmx_lane_pair_pdn.rst`). After the RTL freeze at commit c61f222, two spine changes
 with named reasons from the placed-timing reports (commits b6aed7e and 67ab328) brought the
 top's placed timing from -286.6 ps to +0.4 ps (run top-place-8).
 
@@ -49,12 +50,12 @@ between them and the fly-over wires on M6 and M7.
 ## Targets
 
 Figures come from the runs in `runs/index.rst`, each on the commit and flow that its record names;
-the partition's latest are from pair-pdn-5 and pair-signoff-6 and the top's from top-route-11 and top-signoff-4. SRAM figures rest on its abstract, typical-only
+the partition's latest are from pair-pdn-6 and pair-signoff-8 and the top's from top-route-11 and top-signoff-4. SRAM figures rest on its abstract, typical-only
 model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | met in every mode: setup +1.3 ps at SS, hold +14.7 ps at FF (sign-off); 17 pins over the slew limit | pair-pdn-5, pair-signoff-6 |
+| core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | met in every mode: setup +3.3 ps at SS, hold +14.1 ps at FF, no slew miss (sign-off, SIGNOFF PASS) | pair-pdn-6, pair-signoff-8 |
 | core clock, top | as above | routed top of top-route-11, no ECO (sign-off): setup -466.4 ps in func (937 endpoints), output -836.2 ps, hold -128.2 ps at FF (1,515 endpoints), nearly all in the south band where the route detoured; flat -906.0 ps and -127.7 ps. top-route-9 read -90.0 ps, -43.5 ps and -7.6 ps (top-signoff-3) | top-signoff-4, flat-3, top-signoff-3 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
@@ -64,17 +65,17 @@ model and are estimates.
 | mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | CI on commit 67c587f, top again on a17b813 |
 | partition cells | about 24,000 | 23,667 synthesized, 22,216 in the final netlist without buffers and ties | pair-signoff-2 |
 | spine cells | about 19,000 (sign-off bar 57,000) | 73,527 synthesized (76,031 at the freeze) | top-synth-4 |
-| partition utilization | 53% | 53.0% at placement, 59.3% at the final stage (`scripts/targets/utilization.py`) | pair-backend-2, pair-pdn-5 |
+| partition utilization | 53% | 53.0% at placement, 59.3% at the final stage (`scripts/targets/utilization.py`) | pair-backend-2, pair-pdn-6 |
 | top outline | about 5:1, one partition high, channels at most 12 um | 718 x 141 um (5.1:1), channels 11.976 um | top-floorplan-2 |
 | scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 DLLx1 lockup latches; partition 6 chains of 855/856 | top-route-11, pair-pdn-5 |
 | macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains of the final netlists, `scripts/scan_shift.py` | top-route-11 with pair-pdn-5 |
-| early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 29.4 ps at FF, 47.9 ps at SS (open; 45.4 ps at FF in pair-pdn-2), mean-based 45.5 ps at FF (`scripts/targets/macro_clock.py`) | pair-pdn-5 |
+| early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 28.8 ps at FF (open; 29.4 ps in pair-pdn-5, 45.4 ps in pair-pdn-2); macro inputs meet hold, +18.0 ps at FF in flat timing (`scripts/targets/macro_clock.py`) | pair-pdn-6, flat-3 |
 | top constraints | `signoff run --early` | passes on the placed top and on the top after its tree (5 checks each), and on the placed partition | top-place-8, top-cts-3, CI |
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
 | SLVT share | at most 28% of cells | 0% at both levels and assembled (no SLVT cell used) | top-route-11, pair-pdn-5 |
-| static IR drop | 2% per rail, split 1.7% top and 0.3% partition | met: partition VDD 0.18%, VSS 0.19%; top VDD 1.07%, VSS 0.82% (3.43% and 3.25% on the old grid); both levels 1.24% and 1.02%. The top grid's 6.4 um M9 straps break the kit's 2 um width rule, so the figure waits on a grid that meets it | pair-signoff-6, top-signoff-4b |
+| static IR drop | 2% per rail, split 1.7% top and 0.3% partition | met: partition VDD 0.17%, VSS 0.19%; top VDD 1.07%, VSS 0.82% (3.43% and 3.25% on the old grid); both levels 1.24% and 1.02%. The top grid's 6.4 um M9 straps break the kit's 2 um width rule, so the figure waits on a grid that meets it | pair-signoff-8, top-signoff-4b |
 | top routing | no overflow, no DRC marker | top-route-11: 0 overflow at global route (21 extra iterations), 4,750 markers after 13 passes, 2,707 of them in the south band at x = 400 to 420 um; the south-west corner of top-route-9 (5,535 of its 6,515) is clear. Sign-off: routing 4 of 40 rules, DRC faults in the south band and 38 M9 straps over 2 um, 177 LVS shorts | top-route-11, top-signoff-4 |
-| partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc and lvs pass | pair-pdn-5, pair-signoff-6 |
+| partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc and lvs pass | pair-pdn-6, pair-signoff-8 |
 
 ## RTL freeze
 
