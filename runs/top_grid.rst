@@ -82,3 +82,30 @@ Not done or not checked here
   2.5 mV for the chosen one.
 * The partition's new grid (pair-pdn) moves its M5 straps, so these figures must be taken again
   against its abstract.
+
+M9 pairs for the width rule (top-ir-2)
+--------------------------------------
+
+Sign-off's DRC of the routed top (top-signoff-4) flagged the 6.4 um M9 straps of the chosen grid:
+the kit allows M9 no wider than 2 um (M9.W.5), and a long M9 edge wants 1 um of space (M9.S.8).
+Each rail's strap is now a pair of 1.96 um straps 2.1 um apart, inside the old strap's footprint
+and centred where it was, and each bump of ``signoff/apalis_dmx.toml`` feeds both straps of its
+pair at five points each. A group of three 1.8 um straps 1.1 um apart (and 1.5 um apart) was
+tried first: pdngen left out, without a message, every strap that stood 2 um or less from a strap
+of an earlier ``add_pdn_stripe`` on the layer, so two straps a rail are what it builds.
+
+The same own analysis as above (``analyze_power_grid`` with M8 and M9 at 0.4 ohm a square, each
+partition at 77.09 mW, the spine's 34.7 mW spread over its cells), with the grid taken off the
+routed database of top-route-11 and built again by the new ``flow/apalis_dmx/pdn.tcl``:
+
+==============================================  =======  =======  ===========
+grid on the routed database of top-route-11     VDD      VSS      M6 tracks
+                                                                  blocked
+==============================================  =======  =======  ===========
+as routed, M9 6.4 um (sign-off: 1.07%, 0.82%)   1.12%    0.83%    282
+M9 pairs of 1.96 um, sources on both straps     1.34%    0.93%    282
+==============================================  =======  =======  ===========
+
+Both stay inside the top's 1.7% share. The pairs carry 61% of the old M9 metal and add about
+1.5 mV to the worst VDD point. The figure in sign-off waits for a routed top with the new grid
+(top-route-12).

@@ -121,139 +121,140 @@ reason = "read data is held in a core register without reset from before the ack
 # Power
 # Each partition counts with the power of its own sign-off run, which already holds its eight SRAMs
 # at 4 mW each on top of their Liberty power. No macro_mw is given here, so none of that is dropped.
-# Bumps stand 40 um apart on each rail, each over an M9 strap of its own net (VDD straps at
-# x = 15 + 20k um and VSS straps at x = 5 + 20k um, as flow/apalis_dmx/pdn.tcl lays them). VDD
-# bumps are at x = 15 + 40k um in rows at y 30, 70 and 110 um, VSS bumps at x = 25 + 40k um in rows
-# at y 10, 50, 90 and 130 um. Each bump feeds its strap at five points across a 16 um pad.
+# Bumps stand 40 um apart on each rail, each over a pair of M9 straps of its own net (VDD pairs
+# centred at x = 15 + 20k um and VSS pairs at x = 5 + 20k um, the straps 2.03 um either side of the
+# centre, as flow/apalis_dmx/pdn.tcl lays them). VDD bumps are at x = 15 + 40k um in rows at y 30,
+# 70 and 110 um, VSS bumps at x = 25 + 40k um in rows at y 10, 50, 90 and 130 um. Each bump feeds
+# both straps of its pair at five points each across a 16 um pad.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 15.0, 22.0], ["M9", 15.0, 26.0], ["M9", 15.0, 30.0], ["M9", 15.0, 34.0], ["M9", 15.0, 38.0],
-  ["M9", 55.0, 22.0], ["M9", 55.0, 26.0], ["M9", 55.0, 30.0], ["M9", 55.0, 34.0], ["M9", 55.0, 38.0],
-  ["M9", 95.0, 22.0], ["M9", 95.0, 26.0], ["M9", 95.0, 30.0], ["M9", 95.0, 34.0], ["M9", 95.0, 38.0],
-  ["M9", 135.0, 22.0], ["M9", 135.0, 26.0], ["M9", 135.0, 30.0], ["M9", 135.0, 34.0], ["M9", 135.0, 38.0],
-  ["M9", 175.0, 22.0], ["M9", 175.0, 26.0], ["M9", 175.0, 30.0], ["M9", 175.0, 34.0], ["M9", 175.0, 38.0],
-  ["M9", 215.0, 22.0], ["M9", 215.0, 26.0], ["M9", 215.0, 30.0], ["M9", 215.0, 34.0], ["M9", 215.0, 38.0],
-  ["M9", 255.0, 22.0], ["M9", 255.0, 26.0], ["M9", 255.0, 30.0], ["M9", 255.0, 34.0], ["M9", 255.0, 38.0],
-  ["M9", 295.0, 22.0], ["M9", 295.0, 26.0], ["M9", 295.0, 30.0], ["M9", 295.0, 34.0], ["M9", 295.0, 38.0],
-  ["M9", 335.0, 22.0], ["M9", 335.0, 26.0], ["M9", 335.0, 30.0], ["M9", 335.0, 34.0], ["M9", 335.0, 38.0],
-  ["M9", 375.0, 22.0], ["M9", 375.0, 26.0], ["M9", 375.0, 30.0], ["M9", 375.0, 34.0], ["M9", 375.0, 38.0],
-  ["M9", 415.0, 22.0], ["M9", 415.0, 26.0], ["M9", 415.0, 30.0], ["M9", 415.0, 34.0], ["M9", 415.0, 38.0],
-  ["M9", 455.0, 22.0], ["M9", 455.0, 26.0], ["M9", 455.0, 30.0], ["M9", 455.0, 34.0], ["M9", 455.0, 38.0],
-  ["M9", 495.0, 22.0], ["M9", 495.0, 26.0], ["M9", 495.0, 30.0], ["M9", 495.0, 34.0], ["M9", 495.0, 38.0],
-  ["M9", 535.0, 22.0], ["M9", 535.0, 26.0], ["M9", 535.0, 30.0], ["M9", 535.0, 34.0], ["M9", 535.0, 38.0],
-  ["M9", 575.0, 22.0], ["M9", 575.0, 26.0], ["M9", 575.0, 30.0], ["M9", 575.0, 34.0], ["M9", 575.0, 38.0],
-  ["M9", 615.0, 22.0], ["M9", 615.0, 26.0], ["M9", 615.0, 30.0], ["M9", 615.0, 34.0], ["M9", 615.0, 38.0],
-  ["M9", 655.0, 22.0], ["M9", 655.0, 26.0], ["M9", 655.0, 30.0], ["M9", 655.0, 34.0], ["M9", 655.0, 38.0],
-  ["M9", 695.0, 22.0], ["M9", 695.0, 26.0], ["M9", 695.0, 30.0], ["M9", 695.0, 34.0], ["M9", 695.0, 38.0],
-  ["M9", 15.0, 62.0], ["M9", 15.0, 66.0], ["M9", 15.0, 70.0], ["M9", 15.0, 74.0], ["M9", 15.0, 78.0],
-  ["M9", 55.0, 62.0], ["M9", 55.0, 66.0], ["M9", 55.0, 70.0], ["M9", 55.0, 74.0], ["M9", 55.0, 78.0],
-  ["M9", 95.0, 62.0], ["M9", 95.0, 66.0], ["M9", 95.0, 70.0], ["M9", 95.0, 74.0], ["M9", 95.0, 78.0],
-  ["M9", 135.0, 62.0], ["M9", 135.0, 66.0], ["M9", 135.0, 70.0], ["M9", 135.0, 74.0], ["M9", 135.0, 78.0],
-  ["M9", 175.0, 62.0], ["M9", 175.0, 66.0], ["M9", 175.0, 70.0], ["M9", 175.0, 74.0], ["M9", 175.0, 78.0],
-  ["M9", 215.0, 62.0], ["M9", 215.0, 66.0], ["M9", 215.0, 70.0], ["M9", 215.0, 74.0], ["M9", 215.0, 78.0],
-  ["M9", 255.0, 62.0], ["M9", 255.0, 66.0], ["M9", 255.0, 70.0], ["M9", 255.0, 74.0], ["M9", 255.0, 78.0],
-  ["M9", 295.0, 62.0], ["M9", 295.0, 66.0], ["M9", 295.0, 70.0], ["M9", 295.0, 74.0], ["M9", 295.0, 78.0],
-  ["M9", 335.0, 62.0], ["M9", 335.0, 66.0], ["M9", 335.0, 70.0], ["M9", 335.0, 74.0], ["M9", 335.0, 78.0],
-  ["M9", 375.0, 62.0], ["M9", 375.0, 66.0], ["M9", 375.0, 70.0], ["M9", 375.0, 74.0], ["M9", 375.0, 78.0],
-  ["M9", 415.0, 62.0], ["M9", 415.0, 66.0], ["M9", 415.0, 70.0], ["M9", 415.0, 74.0], ["M9", 415.0, 78.0],
-  ["M9", 455.0, 62.0], ["M9", 455.0, 66.0], ["M9", 455.0, 70.0], ["M9", 455.0, 74.0], ["M9", 455.0, 78.0],
-  ["M9", 495.0, 62.0], ["M9", 495.0, 66.0], ["M9", 495.0, 70.0], ["M9", 495.0, 74.0], ["M9", 495.0, 78.0],
-  ["M9", 535.0, 62.0], ["M9", 535.0, 66.0], ["M9", 535.0, 70.0], ["M9", 535.0, 74.0], ["M9", 535.0, 78.0],
-  ["M9", 575.0, 62.0], ["M9", 575.0, 66.0], ["M9", 575.0, 70.0], ["M9", 575.0, 74.0], ["M9", 575.0, 78.0],
-  ["M9", 615.0, 62.0], ["M9", 615.0, 66.0], ["M9", 615.0, 70.0], ["M9", 615.0, 74.0], ["M9", 615.0, 78.0],
-  ["M9", 655.0, 62.0], ["M9", 655.0, 66.0], ["M9", 655.0, 70.0], ["M9", 655.0, 74.0], ["M9", 655.0, 78.0],
-  ["M9", 695.0, 62.0], ["M9", 695.0, 66.0], ["M9", 695.0, 70.0], ["M9", 695.0, 74.0], ["M9", 695.0, 78.0],
-  ["M9", 15.0, 102.0], ["M9", 15.0, 106.0], ["M9", 15.0, 110.0], ["M9", 15.0, 114.0], ["M9", 15.0, 118.0],
-  ["M9", 55.0, 102.0], ["M9", 55.0, 106.0], ["M9", 55.0, 110.0], ["M9", 55.0, 114.0], ["M9", 55.0, 118.0],
-  ["M9", 95.0, 102.0], ["M9", 95.0, 106.0], ["M9", 95.0, 110.0], ["M9", 95.0, 114.0], ["M9", 95.0, 118.0],
-  ["M9", 135.0, 102.0], ["M9", 135.0, 106.0], ["M9", 135.0, 110.0], ["M9", 135.0, 114.0], ["M9", 135.0, 118.0],
-  ["M9", 175.0, 102.0], ["M9", 175.0, 106.0], ["M9", 175.0, 110.0], ["M9", 175.0, 114.0], ["M9", 175.0, 118.0],
-  ["M9", 215.0, 102.0], ["M9", 215.0, 106.0], ["M9", 215.0, 110.0], ["M9", 215.0, 114.0], ["M9", 215.0, 118.0],
-  ["M9", 255.0, 102.0], ["M9", 255.0, 106.0], ["M9", 255.0, 110.0], ["M9", 255.0, 114.0], ["M9", 255.0, 118.0],
-  ["M9", 295.0, 102.0], ["M9", 295.0, 106.0], ["M9", 295.0, 110.0], ["M9", 295.0, 114.0], ["M9", 295.0, 118.0],
-  ["M9", 335.0, 102.0], ["M9", 335.0, 106.0], ["M9", 335.0, 110.0], ["M9", 335.0, 114.0], ["M9", 335.0, 118.0],
-  ["M9", 375.0, 102.0], ["M9", 375.0, 106.0], ["M9", 375.0, 110.0], ["M9", 375.0, 114.0], ["M9", 375.0, 118.0],
-  ["M9", 415.0, 102.0], ["M9", 415.0, 106.0], ["M9", 415.0, 110.0], ["M9", 415.0, 114.0], ["M9", 415.0, 118.0],
-  ["M9", 455.0, 102.0], ["M9", 455.0, 106.0], ["M9", 455.0, 110.0], ["M9", 455.0, 114.0], ["M9", 455.0, 118.0],
-  ["M9", 495.0, 102.0], ["M9", 495.0, 106.0], ["M9", 495.0, 110.0], ["M9", 495.0, 114.0], ["M9", 495.0, 118.0],
-  ["M9", 535.0, 102.0], ["M9", 535.0, 106.0], ["M9", 535.0, 110.0], ["M9", 535.0, 114.0], ["M9", 535.0, 118.0],
-  ["M9", 575.0, 102.0], ["M9", 575.0, 106.0], ["M9", 575.0, 110.0], ["M9", 575.0, 114.0], ["M9", 575.0, 118.0],
-  ["M9", 615.0, 102.0], ["M9", 615.0, 106.0], ["M9", 615.0, 110.0], ["M9", 615.0, 114.0], ["M9", 615.0, 118.0],
-  ["M9", 655.0, 102.0], ["M9", 655.0, 106.0], ["M9", 655.0, 110.0], ["M9", 655.0, 114.0], ["M9", 655.0, 118.0],
-  ["M9", 695.0, 102.0], ["M9", 695.0, 106.0], ["M9", 695.0, 110.0], ["M9", 695.0, 114.0], ["M9", 695.0, 118.0],
+  ["M9", 12.97, 22.0], ["M9", 17.03, 22.0], ["M9", 12.97, 26.0], ["M9", 17.03, 26.0], ["M9", 12.97, 30.0], ["M9", 17.03, 30.0], ["M9", 12.97, 34.0], ["M9", 17.03, 34.0], ["M9", 12.97, 38.0], ["M9", 17.03, 38.0],
+  ["M9", 52.97, 22.0], ["M9", 57.03, 22.0], ["M9", 52.97, 26.0], ["M9", 57.03, 26.0], ["M9", 52.97, 30.0], ["M9", 57.03, 30.0], ["M9", 52.97, 34.0], ["M9", 57.03, 34.0], ["M9", 52.97, 38.0], ["M9", 57.03, 38.0],
+  ["M9", 92.97, 22.0], ["M9", 97.03, 22.0], ["M9", 92.97, 26.0], ["M9", 97.03, 26.0], ["M9", 92.97, 30.0], ["M9", 97.03, 30.0], ["M9", 92.97, 34.0], ["M9", 97.03, 34.0], ["M9", 92.97, 38.0], ["M9", 97.03, 38.0],
+  ["M9", 132.97, 22.0], ["M9", 137.03, 22.0], ["M9", 132.97, 26.0], ["M9", 137.03, 26.0], ["M9", 132.97, 30.0], ["M9", 137.03, 30.0], ["M9", 132.97, 34.0], ["M9", 137.03, 34.0], ["M9", 132.97, 38.0], ["M9", 137.03, 38.0],
+  ["M9", 172.97, 22.0], ["M9", 177.03, 22.0], ["M9", 172.97, 26.0], ["M9", 177.03, 26.0], ["M9", 172.97, 30.0], ["M9", 177.03, 30.0], ["M9", 172.97, 34.0], ["M9", 177.03, 34.0], ["M9", 172.97, 38.0], ["M9", 177.03, 38.0],
+  ["M9", 212.97, 22.0], ["M9", 217.03, 22.0], ["M9", 212.97, 26.0], ["M9", 217.03, 26.0], ["M9", 212.97, 30.0], ["M9", 217.03, 30.0], ["M9", 212.97, 34.0], ["M9", 217.03, 34.0], ["M9", 212.97, 38.0], ["M9", 217.03, 38.0],
+  ["M9", 252.97, 22.0], ["M9", 257.03, 22.0], ["M9", 252.97, 26.0], ["M9", 257.03, 26.0], ["M9", 252.97, 30.0], ["M9", 257.03, 30.0], ["M9", 252.97, 34.0], ["M9", 257.03, 34.0], ["M9", 252.97, 38.0], ["M9", 257.03, 38.0],
+  ["M9", 292.97, 22.0], ["M9", 297.03, 22.0], ["M9", 292.97, 26.0], ["M9", 297.03, 26.0], ["M9", 292.97, 30.0], ["M9", 297.03, 30.0], ["M9", 292.97, 34.0], ["M9", 297.03, 34.0], ["M9", 292.97, 38.0], ["M9", 297.03, 38.0],
+  ["M9", 332.97, 22.0], ["M9", 337.03, 22.0], ["M9", 332.97, 26.0], ["M9", 337.03, 26.0], ["M9", 332.97, 30.0], ["M9", 337.03, 30.0], ["M9", 332.97, 34.0], ["M9", 337.03, 34.0], ["M9", 332.97, 38.0], ["M9", 337.03, 38.0],
+  ["M9", 372.97, 22.0], ["M9", 377.03, 22.0], ["M9", 372.97, 26.0], ["M9", 377.03, 26.0], ["M9", 372.97, 30.0], ["M9", 377.03, 30.0], ["M9", 372.97, 34.0], ["M9", 377.03, 34.0], ["M9", 372.97, 38.0], ["M9", 377.03, 38.0],
+  ["M9", 412.97, 22.0], ["M9", 417.03, 22.0], ["M9", 412.97, 26.0], ["M9", 417.03, 26.0], ["M9", 412.97, 30.0], ["M9", 417.03, 30.0], ["M9", 412.97, 34.0], ["M9", 417.03, 34.0], ["M9", 412.97, 38.0], ["M9", 417.03, 38.0],
+  ["M9", 452.97, 22.0], ["M9", 457.03, 22.0], ["M9", 452.97, 26.0], ["M9", 457.03, 26.0], ["M9", 452.97, 30.0], ["M9", 457.03, 30.0], ["M9", 452.97, 34.0], ["M9", 457.03, 34.0], ["M9", 452.97, 38.0], ["M9", 457.03, 38.0],
+  ["M9", 492.97, 22.0], ["M9", 497.03, 22.0], ["M9", 492.97, 26.0], ["M9", 497.03, 26.0], ["M9", 492.97, 30.0], ["M9", 497.03, 30.0], ["M9", 492.97, 34.0], ["M9", 497.03, 34.0], ["M9", 492.97, 38.0], ["M9", 497.03, 38.0],
+  ["M9", 532.97, 22.0], ["M9", 537.03, 22.0], ["M9", 532.97, 26.0], ["M9", 537.03, 26.0], ["M9", 532.97, 30.0], ["M9", 537.03, 30.0], ["M9", 532.97, 34.0], ["M9", 537.03, 34.0], ["M9", 532.97, 38.0], ["M9", 537.03, 38.0],
+  ["M9", 572.97, 22.0], ["M9", 577.03, 22.0], ["M9", 572.97, 26.0], ["M9", 577.03, 26.0], ["M9", 572.97, 30.0], ["M9", 577.03, 30.0], ["M9", 572.97, 34.0], ["M9", 577.03, 34.0], ["M9", 572.97, 38.0], ["M9", 577.03, 38.0],
+  ["M9", 612.97, 22.0], ["M9", 617.03, 22.0], ["M9", 612.97, 26.0], ["M9", 617.03, 26.0], ["M9", 612.97, 30.0], ["M9", 617.03, 30.0], ["M9", 612.97, 34.0], ["M9", 617.03, 34.0], ["M9", 612.97, 38.0], ["M9", 617.03, 38.0],
+  ["M9", 652.97, 22.0], ["M9", 657.03, 22.0], ["M9", 652.97, 26.0], ["M9", 657.03, 26.0], ["M9", 652.97, 30.0], ["M9", 657.03, 30.0], ["M9", 652.97, 34.0], ["M9", 657.03, 34.0], ["M9", 652.97, 38.0], ["M9", 657.03, 38.0],
+  ["M9", 692.97, 22.0], ["M9", 697.03, 22.0], ["M9", 692.97, 26.0], ["M9", 697.03, 26.0], ["M9", 692.97, 30.0], ["M9", 697.03, 30.0], ["M9", 692.97, 34.0], ["M9", 697.03, 34.0], ["M9", 692.97, 38.0], ["M9", 697.03, 38.0],
+  ["M9", 12.97, 62.0], ["M9", 17.03, 62.0], ["M9", 12.97, 66.0], ["M9", 17.03, 66.0], ["M9", 12.97, 70.0], ["M9", 17.03, 70.0], ["M9", 12.97, 74.0], ["M9", 17.03, 74.0], ["M9", 12.97, 78.0], ["M9", 17.03, 78.0],
+  ["M9", 52.97, 62.0], ["M9", 57.03, 62.0], ["M9", 52.97, 66.0], ["M9", 57.03, 66.0], ["M9", 52.97, 70.0], ["M9", 57.03, 70.0], ["M9", 52.97, 74.0], ["M9", 57.03, 74.0], ["M9", 52.97, 78.0], ["M9", 57.03, 78.0],
+  ["M9", 92.97, 62.0], ["M9", 97.03, 62.0], ["M9", 92.97, 66.0], ["M9", 97.03, 66.0], ["M9", 92.97, 70.0], ["M9", 97.03, 70.0], ["M9", 92.97, 74.0], ["M9", 97.03, 74.0], ["M9", 92.97, 78.0], ["M9", 97.03, 78.0],
+  ["M9", 132.97, 62.0], ["M9", 137.03, 62.0], ["M9", 132.97, 66.0], ["M9", 137.03, 66.0], ["M9", 132.97, 70.0], ["M9", 137.03, 70.0], ["M9", 132.97, 74.0], ["M9", 137.03, 74.0], ["M9", 132.97, 78.0], ["M9", 137.03, 78.0],
+  ["M9", 172.97, 62.0], ["M9", 177.03, 62.0], ["M9", 172.97, 66.0], ["M9", 177.03, 66.0], ["M9", 172.97, 70.0], ["M9", 177.03, 70.0], ["M9", 172.97, 74.0], ["M9", 177.03, 74.0], ["M9", 172.97, 78.0], ["M9", 177.03, 78.0],
+  ["M9", 212.97, 62.0], ["M9", 217.03, 62.0], ["M9", 212.97, 66.0], ["M9", 217.03, 66.0], ["M9", 212.97, 70.0], ["M9", 217.03, 70.0], ["M9", 212.97, 74.0], ["M9", 217.03, 74.0], ["M9", 212.97, 78.0], ["M9", 217.03, 78.0],
+  ["M9", 252.97, 62.0], ["M9", 257.03, 62.0], ["M9", 252.97, 66.0], ["M9", 257.03, 66.0], ["M9", 252.97, 70.0], ["M9", 257.03, 70.0], ["M9", 252.97, 74.0], ["M9", 257.03, 74.0], ["M9", 252.97, 78.0], ["M9", 257.03, 78.0],
+  ["M9", 292.97, 62.0], ["M9", 297.03, 62.0], ["M9", 292.97, 66.0], ["M9", 297.03, 66.0], ["M9", 292.97, 70.0], ["M9", 297.03, 70.0], ["M9", 292.97, 74.0], ["M9", 297.03, 74.0], ["M9", 292.97, 78.0], ["M9", 297.03, 78.0],
+  ["M9", 332.97, 62.0], ["M9", 337.03, 62.0], ["M9", 332.97, 66.0], ["M9", 337.03, 66.0], ["M9", 332.97, 70.0], ["M9", 337.03, 70.0], ["M9", 332.97, 74.0], ["M9", 337.03, 74.0], ["M9", 332.97, 78.0], ["M9", 337.03, 78.0],
+  ["M9", 372.97, 62.0], ["M9", 377.03, 62.0], ["M9", 372.97, 66.0], ["M9", 377.03, 66.0], ["M9", 372.97, 70.0], ["M9", 377.03, 70.0], ["M9", 372.97, 74.0], ["M9", 377.03, 74.0], ["M9", 372.97, 78.0], ["M9", 377.03, 78.0],
+  ["M9", 412.97, 62.0], ["M9", 417.03, 62.0], ["M9", 412.97, 66.0], ["M9", 417.03, 66.0], ["M9", 412.97, 70.0], ["M9", 417.03, 70.0], ["M9", 412.97, 74.0], ["M9", 417.03, 74.0], ["M9", 412.97, 78.0], ["M9", 417.03, 78.0],
+  ["M9", 452.97, 62.0], ["M9", 457.03, 62.0], ["M9", 452.97, 66.0], ["M9", 457.03, 66.0], ["M9", 452.97, 70.0], ["M9", 457.03, 70.0], ["M9", 452.97, 74.0], ["M9", 457.03, 74.0], ["M9", 452.97, 78.0], ["M9", 457.03, 78.0],
+  ["M9", 492.97, 62.0], ["M9", 497.03, 62.0], ["M9", 492.97, 66.0], ["M9", 497.03, 66.0], ["M9", 492.97, 70.0], ["M9", 497.03, 70.0], ["M9", 492.97, 74.0], ["M9", 497.03, 74.0], ["M9", 492.97, 78.0], ["M9", 497.03, 78.0],
+  ["M9", 532.97, 62.0], ["M9", 537.03, 62.0], ["M9", 532.97, 66.0], ["M9", 537.03, 66.0], ["M9", 532.97, 70.0], ["M9", 537.03, 70.0], ["M9", 532.97, 74.0], ["M9", 537.03, 74.0], ["M9", 532.97, 78.0], ["M9", 537.03, 78.0],
+  ["M9", 572.97, 62.0], ["M9", 577.03, 62.0], ["M9", 572.97, 66.0], ["M9", 577.03, 66.0], ["M9", 572.97, 70.0], ["M9", 577.03, 70.0], ["M9", 572.97, 74.0], ["M9", 577.03, 74.0], ["M9", 572.97, 78.0], ["M9", 577.03, 78.0],
+  ["M9", 612.97, 62.0], ["M9", 617.03, 62.0], ["M9", 612.97, 66.0], ["M9", 617.03, 66.0], ["M9", 612.97, 70.0], ["M9", 617.03, 70.0], ["M9", 612.97, 74.0], ["M9", 617.03, 74.0], ["M9", 612.97, 78.0], ["M9", 617.03, 78.0],
+  ["M9", 652.97, 62.0], ["M9", 657.03, 62.0], ["M9", 652.97, 66.0], ["M9", 657.03, 66.0], ["M9", 652.97, 70.0], ["M9", 657.03, 70.0], ["M9", 652.97, 74.0], ["M9", 657.03, 74.0], ["M9", 652.97, 78.0], ["M9", 657.03, 78.0],
+  ["M9", 692.97, 62.0], ["M9", 697.03, 62.0], ["M9", 692.97, 66.0], ["M9", 697.03, 66.0], ["M9", 692.97, 70.0], ["M9", 697.03, 70.0], ["M9", 692.97, 74.0], ["M9", 697.03, 74.0], ["M9", 692.97, 78.0], ["M9", 697.03, 78.0],
+  ["M9", 12.97, 102.0], ["M9", 17.03, 102.0], ["M9", 12.97, 106.0], ["M9", 17.03, 106.0], ["M9", 12.97, 110.0], ["M9", 17.03, 110.0], ["M9", 12.97, 114.0], ["M9", 17.03, 114.0], ["M9", 12.97, 118.0], ["M9", 17.03, 118.0],
+  ["M9", 52.97, 102.0], ["M9", 57.03, 102.0], ["M9", 52.97, 106.0], ["M9", 57.03, 106.0], ["M9", 52.97, 110.0], ["M9", 57.03, 110.0], ["M9", 52.97, 114.0], ["M9", 57.03, 114.0], ["M9", 52.97, 118.0], ["M9", 57.03, 118.0],
+  ["M9", 92.97, 102.0], ["M9", 97.03, 102.0], ["M9", 92.97, 106.0], ["M9", 97.03, 106.0], ["M9", 92.97, 110.0], ["M9", 97.03, 110.0], ["M9", 92.97, 114.0], ["M9", 97.03, 114.0], ["M9", 92.97, 118.0], ["M9", 97.03, 118.0],
+  ["M9", 132.97, 102.0], ["M9", 137.03, 102.0], ["M9", 132.97, 106.0], ["M9", 137.03, 106.0], ["M9", 132.97, 110.0], ["M9", 137.03, 110.0], ["M9", 132.97, 114.0], ["M9", 137.03, 114.0], ["M9", 132.97, 118.0], ["M9", 137.03, 118.0],
+  ["M9", 172.97, 102.0], ["M9", 177.03, 102.0], ["M9", 172.97, 106.0], ["M9", 177.03, 106.0], ["M9", 172.97, 110.0], ["M9", 177.03, 110.0], ["M9", 172.97, 114.0], ["M9", 177.03, 114.0], ["M9", 172.97, 118.0], ["M9", 177.03, 118.0],
+  ["M9", 212.97, 102.0], ["M9", 217.03, 102.0], ["M9", 212.97, 106.0], ["M9", 217.03, 106.0], ["M9", 212.97, 110.0], ["M9", 217.03, 110.0], ["M9", 212.97, 114.0], ["M9", 217.03, 114.0], ["M9", 212.97, 118.0], ["M9", 217.03, 118.0],
+  ["M9", 252.97, 102.0], ["M9", 257.03, 102.0], ["M9", 252.97, 106.0], ["M9", 257.03, 106.0], ["M9", 252.97, 110.0], ["M9", 257.03, 110.0], ["M9", 252.97, 114.0], ["M9", 257.03, 114.0], ["M9", 252.97, 118.0], ["M9", 257.03, 118.0],
+  ["M9", 292.97, 102.0], ["M9", 297.03, 102.0], ["M9", 292.97, 106.0], ["M9", 297.03, 106.0], ["M9", 292.97, 110.0], ["M9", 297.03, 110.0], ["M9", 292.97, 114.0], ["M9", 297.03, 114.0], ["M9", 292.97, 118.0], ["M9", 297.03, 118.0],
+  ["M9", 332.97, 102.0], ["M9", 337.03, 102.0], ["M9", 332.97, 106.0], ["M9", 337.03, 106.0], ["M9", 332.97, 110.0], ["M9", 337.03, 110.0], ["M9", 332.97, 114.0], ["M9", 337.03, 114.0], ["M9", 332.97, 118.0], ["M9", 337.03, 118.0],
+  ["M9", 372.97, 102.0], ["M9", 377.03, 102.0], ["M9", 372.97, 106.0], ["M9", 377.03, 106.0], ["M9", 372.97, 110.0], ["M9", 377.03, 110.0], ["M9", 372.97, 114.0], ["M9", 377.03, 114.0], ["M9", 372.97, 118.0], ["M9", 377.03, 118.0],
+  ["M9", 412.97, 102.0], ["M9", 417.03, 102.0], ["M9", 412.97, 106.0], ["M9", 417.03, 106.0], ["M9", 412.97, 110.0], ["M9", 417.03, 110.0], ["M9", 412.97, 114.0], ["M9", 417.03, 114.0], ["M9", 412.97, 118.0], ["M9", 417.03, 118.0],
+  ["M9", 452.97, 102.0], ["M9", 457.03, 102.0], ["M9", 452.97, 106.0], ["M9", 457.03, 106.0], ["M9", 452.97, 110.0], ["M9", 457.03, 110.0], ["M9", 452.97, 114.0], ["M9", 457.03, 114.0], ["M9", 452.97, 118.0], ["M9", 457.03, 118.0],
+  ["M9", 492.97, 102.0], ["M9", 497.03, 102.0], ["M9", 492.97, 106.0], ["M9", 497.03, 106.0], ["M9", 492.97, 110.0], ["M9", 497.03, 110.0], ["M9", 492.97, 114.0], ["M9", 497.03, 114.0], ["M9", 492.97, 118.0], ["M9", 497.03, 118.0],
+  ["M9", 532.97, 102.0], ["M9", 537.03, 102.0], ["M9", 532.97, 106.0], ["M9", 537.03, 106.0], ["M9", 532.97, 110.0], ["M9", 537.03, 110.0], ["M9", 532.97, 114.0], ["M9", 537.03, 114.0], ["M9", 532.97, 118.0], ["M9", 537.03, 118.0],
+  ["M9", 572.97, 102.0], ["M9", 577.03, 102.0], ["M9", 572.97, 106.0], ["M9", 577.03, 106.0], ["M9", 572.97, 110.0], ["M9", 577.03, 110.0], ["M9", 572.97, 114.0], ["M9", 577.03, 114.0], ["M9", 572.97, 118.0], ["M9", 577.03, 118.0],
+  ["M9", 612.97, 102.0], ["M9", 617.03, 102.0], ["M9", 612.97, 106.0], ["M9", 617.03, 106.0], ["M9", 612.97, 110.0], ["M9", 617.03, 110.0], ["M9", 612.97, 114.0], ["M9", 617.03, 114.0], ["M9", 612.97, 118.0], ["M9", 617.03, 118.0],
+  ["M9", 652.97, 102.0], ["M9", 657.03, 102.0], ["M9", 652.97, 106.0], ["M9", 657.03, 106.0], ["M9", 652.97, 110.0], ["M9", 657.03, 110.0], ["M9", 652.97, 114.0], ["M9", 657.03, 114.0], ["M9", 652.97, 118.0], ["M9", 657.03, 118.0],
+  ["M9", 692.97, 102.0], ["M9", 697.03, 102.0], ["M9", 692.97, 106.0], ["M9", 697.03, 106.0], ["M9", 692.97, 110.0], ["M9", 697.03, 110.0], ["M9", 692.97, 114.0], ["M9", 697.03, 114.0], ["M9", 692.97, 118.0], ["M9", 697.03, 118.0],
 ]
 sources.VSS = [
-  ["M9", 25.0, 2.0], ["M9", 25.0, 6.0], ["M9", 25.0, 10.0], ["M9", 25.0, 14.0], ["M9", 25.0, 18.0],
-  ["M9", 65.0, 2.0], ["M9", 65.0, 6.0], ["M9", 65.0, 10.0], ["M9", 65.0, 14.0], ["M9", 65.0, 18.0],
-  ["M9", 105.0, 2.0], ["M9", 105.0, 6.0], ["M9", 105.0, 10.0], ["M9", 105.0, 14.0], ["M9", 105.0, 18.0],
-  ["M9", 145.0, 2.0], ["M9", 145.0, 6.0], ["M9", 145.0, 10.0], ["M9", 145.0, 14.0], ["M9", 145.0, 18.0],
-  ["M9", 185.0, 2.0], ["M9", 185.0, 6.0], ["M9", 185.0, 10.0], ["M9", 185.0, 14.0], ["M9", 185.0, 18.0],
-  ["M9", 225.0, 2.0], ["M9", 225.0, 6.0], ["M9", 225.0, 10.0], ["M9", 225.0, 14.0], ["M9", 225.0, 18.0],
-  ["M9", 265.0, 2.0], ["M9", 265.0, 6.0], ["M9", 265.0, 10.0], ["M9", 265.0, 14.0], ["M9", 265.0, 18.0],
-  ["M9", 305.0, 2.0], ["M9", 305.0, 6.0], ["M9", 305.0, 10.0], ["M9", 305.0, 14.0], ["M9", 305.0, 18.0],
-  ["M9", 345.0, 2.0], ["M9", 345.0, 6.0], ["M9", 345.0, 10.0], ["M9", 345.0, 14.0], ["M9", 345.0, 18.0],
-  ["M9", 385.0, 2.0], ["M9", 385.0, 6.0], ["M9", 385.0, 10.0], ["M9", 385.0, 14.0], ["M9", 385.0, 18.0],
-  ["M9", 425.0, 2.0], ["M9", 425.0, 6.0], ["M9", 425.0, 10.0], ["M9", 425.0, 14.0], ["M9", 425.0, 18.0],
-  ["M9", 465.0, 2.0], ["M9", 465.0, 6.0], ["M9", 465.0, 10.0], ["M9", 465.0, 14.0], ["M9", 465.0, 18.0],
-  ["M9", 505.0, 2.0], ["M9", 505.0, 6.0], ["M9", 505.0, 10.0], ["M9", 505.0, 14.0], ["M9", 505.0, 18.0],
-  ["M9", 545.0, 2.0], ["M9", 545.0, 6.0], ["M9", 545.0, 10.0], ["M9", 545.0, 14.0], ["M9", 545.0, 18.0],
-  ["M9", 585.0, 2.0], ["M9", 585.0, 6.0], ["M9", 585.0, 10.0], ["M9", 585.0, 14.0], ["M9", 585.0, 18.0],
-  ["M9", 625.0, 2.0], ["M9", 625.0, 6.0], ["M9", 625.0, 10.0], ["M9", 625.0, 14.0], ["M9", 625.0, 18.0],
-  ["M9", 665.0, 2.0], ["M9", 665.0, 6.0], ["M9", 665.0, 10.0], ["M9", 665.0, 14.0], ["M9", 665.0, 18.0],
-  ["M9", 705.0, 2.0], ["M9", 705.0, 6.0], ["M9", 705.0, 10.0], ["M9", 705.0, 14.0], ["M9", 705.0, 18.0],
-  ["M9", 25.0, 42.0], ["M9", 25.0, 46.0], ["M9", 25.0, 50.0], ["M9", 25.0, 54.0], ["M9", 25.0, 58.0],
-  ["M9", 65.0, 42.0], ["M9", 65.0, 46.0], ["M9", 65.0, 50.0], ["M9", 65.0, 54.0], ["M9", 65.0, 58.0],
-  ["M9", 105.0, 42.0], ["M9", 105.0, 46.0], ["M9", 105.0, 50.0], ["M9", 105.0, 54.0], ["M9", 105.0, 58.0],
-  ["M9", 145.0, 42.0], ["M9", 145.0, 46.0], ["M9", 145.0, 50.0], ["M9", 145.0, 54.0], ["M9", 145.0, 58.0],
-  ["M9", 185.0, 42.0], ["M9", 185.0, 46.0], ["M9", 185.0, 50.0], ["M9", 185.0, 54.0], ["M9", 185.0, 58.0],
-  ["M9", 225.0, 42.0], ["M9", 225.0, 46.0], ["M9", 225.0, 50.0], ["M9", 225.0, 54.0], ["M9", 225.0, 58.0],
-  ["M9", 265.0, 42.0], ["M9", 265.0, 46.0], ["M9", 265.0, 50.0], ["M9", 265.0, 54.0], ["M9", 265.0, 58.0],
-  ["M9", 305.0, 42.0], ["M9", 305.0, 46.0], ["M9", 305.0, 50.0], ["M9", 305.0, 54.0], ["M9", 305.0, 58.0],
-  ["M9", 345.0, 42.0], ["M9", 345.0, 46.0], ["M9", 345.0, 50.0], ["M9", 345.0, 54.0], ["M9", 345.0, 58.0],
-  ["M9", 385.0, 42.0], ["M9", 385.0, 46.0], ["M9", 385.0, 50.0], ["M9", 385.0, 54.0], ["M9", 385.0, 58.0],
-  ["M9", 425.0, 42.0], ["M9", 425.0, 46.0], ["M9", 425.0, 50.0], ["M9", 425.0, 54.0], ["M9", 425.0, 58.0],
-  ["M9", 465.0, 42.0], ["M9", 465.0, 46.0], ["M9", 465.0, 50.0], ["M9", 465.0, 54.0], ["M9", 465.0, 58.0],
-  ["M9", 505.0, 42.0], ["M9", 505.0, 46.0], ["M9", 505.0, 50.0], ["M9", 505.0, 54.0], ["M9", 505.0, 58.0],
-  ["M9", 545.0, 42.0], ["M9", 545.0, 46.0], ["M9", 545.0, 50.0], ["M9", 545.0, 54.0], ["M9", 545.0, 58.0],
-  ["M9", 585.0, 42.0], ["M9", 585.0, 46.0], ["M9", 585.0, 50.0], ["M9", 585.0, 54.0], ["M9", 585.0, 58.0],
-  ["M9", 625.0, 42.0], ["M9", 625.0, 46.0], ["M9", 625.0, 50.0], ["M9", 625.0, 54.0], ["M9", 625.0, 58.0],
-  ["M9", 665.0, 42.0], ["M9", 665.0, 46.0], ["M9", 665.0, 50.0], ["M9", 665.0, 54.0], ["M9", 665.0, 58.0],
-  ["M9", 705.0, 42.0], ["M9", 705.0, 46.0], ["M9", 705.0, 50.0], ["M9", 705.0, 54.0], ["M9", 705.0, 58.0],
-  ["M9", 25.0, 82.0], ["M9", 25.0, 86.0], ["M9", 25.0, 90.0], ["M9", 25.0, 94.0], ["M9", 25.0, 98.0],
-  ["M9", 65.0, 82.0], ["M9", 65.0, 86.0], ["M9", 65.0, 90.0], ["M9", 65.0, 94.0], ["M9", 65.0, 98.0],
-  ["M9", 105.0, 82.0], ["M9", 105.0, 86.0], ["M9", 105.0, 90.0], ["M9", 105.0, 94.0], ["M9", 105.0, 98.0],
-  ["M9", 145.0, 82.0], ["M9", 145.0, 86.0], ["M9", 145.0, 90.0], ["M9", 145.0, 94.0], ["M9", 145.0, 98.0],
-  ["M9", 185.0, 82.0], ["M9", 185.0, 86.0], ["M9", 185.0, 90.0], ["M9", 185.0, 94.0], ["M9", 185.0, 98.0],
-  ["M9", 225.0, 82.0], ["M9", 225.0, 86.0], ["M9", 225.0, 90.0], ["M9", 225.0, 94.0], ["M9", 225.0, 98.0],
-  ["M9", 265.0, 82.0], ["M9", 265.0, 86.0], ["M9", 265.0, 90.0], ["M9", 265.0, 94.0], ["M9", 265.0, 98.0],
-  ["M9", 305.0, 82.0], ["M9", 305.0, 86.0], ["M9", 305.0, 90.0], ["M9", 305.0, 94.0], ["M9", 305.0, 98.0],
-  ["M9", 345.0, 82.0], ["M9", 345.0, 86.0], ["M9", 345.0, 90.0], ["M9", 345.0, 94.0], ["M9", 345.0, 98.0],
-  ["M9", 385.0, 82.0], ["M9", 385.0, 86.0], ["M9", 385.0, 90.0], ["M9", 385.0, 94.0], ["M9", 385.0, 98.0],
-  ["M9", 425.0, 82.0], ["M9", 425.0, 86.0], ["M9", 425.0, 90.0], ["M9", 425.0, 94.0], ["M9", 425.0, 98.0],
-  ["M9", 465.0, 82.0], ["M9", 465.0, 86.0], ["M9", 465.0, 90.0], ["M9", 465.0, 94.0], ["M9", 465.0, 98.0],
-  ["M9", 505.0, 82.0], ["M9", 505.0, 86.0], ["M9", 505.0, 90.0], ["M9", 505.0, 94.0], ["M9", 505.0, 98.0],
-  ["M9", 545.0, 82.0], ["M9", 545.0, 86.0], ["M9", 545.0, 90.0], ["M9", 545.0, 94.0], ["M9", 545.0, 98.0],
-  ["M9", 585.0, 82.0], ["M9", 585.0, 86.0], ["M9", 585.0, 90.0], ["M9", 585.0, 94.0], ["M9", 585.0, 98.0],
-  ["M9", 625.0, 82.0], ["M9", 625.0, 86.0], ["M9", 625.0, 90.0], ["M9", 625.0, 94.0], ["M9", 625.0, 98.0],
-  ["M9", 665.0, 82.0], ["M9", 665.0, 86.0], ["M9", 665.0, 90.0], ["M9", 665.0, 94.0], ["M9", 665.0, 98.0],
-  ["M9", 705.0, 82.0], ["M9", 705.0, 86.0], ["M9", 705.0, 90.0], ["M9", 705.0, 94.0], ["M9", 705.0, 98.0],
-  ["M9", 25.0, 122.0], ["M9", 25.0, 126.0], ["M9", 25.0, 130.0], ["M9", 25.0, 134.0], ["M9", 25.0, 138.0],
-  ["M9", 65.0, 122.0], ["M9", 65.0, 126.0], ["M9", 65.0, 130.0], ["M9", 65.0, 134.0], ["M9", 65.0, 138.0],
-  ["M9", 105.0, 122.0], ["M9", 105.0, 126.0], ["M9", 105.0, 130.0], ["M9", 105.0, 134.0], ["M9", 105.0, 138.0],
-  ["M9", 145.0, 122.0], ["M9", 145.0, 126.0], ["M9", 145.0, 130.0], ["M9", 145.0, 134.0], ["M9", 145.0, 138.0],
-  ["M9", 185.0, 122.0], ["M9", 185.0, 126.0], ["M9", 185.0, 130.0], ["M9", 185.0, 134.0], ["M9", 185.0, 138.0],
-  ["M9", 225.0, 122.0], ["M9", 225.0, 126.0], ["M9", 225.0, 130.0], ["M9", 225.0, 134.0], ["M9", 225.0, 138.0],
-  ["M9", 265.0, 122.0], ["M9", 265.0, 126.0], ["M9", 265.0, 130.0], ["M9", 265.0, 134.0], ["M9", 265.0, 138.0],
-  ["M9", 305.0, 122.0], ["M9", 305.0, 126.0], ["M9", 305.0, 130.0], ["M9", 305.0, 134.0], ["M9", 305.0, 138.0],
-  ["M9", 345.0, 122.0], ["M9", 345.0, 126.0], ["M9", 345.0, 130.0], ["M9", 345.0, 134.0], ["M9", 345.0, 138.0],
-  ["M9", 385.0, 122.0], ["M9", 385.0, 126.0], ["M9", 385.0, 130.0], ["M9", 385.0, 134.0], ["M9", 385.0, 138.0],
-  ["M9", 425.0, 122.0], ["M9", 425.0, 126.0], ["M9", 425.0, 130.0], ["M9", 425.0, 134.0], ["M9", 425.0, 138.0],
-  ["M9", 465.0, 122.0], ["M9", 465.0, 126.0], ["M9", 465.0, 130.0], ["M9", 465.0, 134.0], ["M9", 465.0, 138.0],
-  ["M9", 505.0, 122.0], ["M9", 505.0, 126.0], ["M9", 505.0, 130.0], ["M9", 505.0, 134.0], ["M9", 505.0, 138.0],
-  ["M9", 545.0, 122.0], ["M9", 545.0, 126.0], ["M9", 545.0, 130.0], ["M9", 545.0, 134.0], ["M9", 545.0, 138.0],
-  ["M9", 585.0, 122.0], ["M9", 585.0, 126.0], ["M9", 585.0, 130.0], ["M9", 585.0, 134.0], ["M9", 585.0, 138.0],
-  ["M9", 625.0, 122.0], ["M9", 625.0, 126.0], ["M9", 625.0, 130.0], ["M9", 625.0, 134.0], ["M9", 625.0, 138.0],
-  ["M9", 665.0, 122.0], ["M9", 665.0, 126.0], ["M9", 665.0, 130.0], ["M9", 665.0, 134.0], ["M9", 665.0, 138.0],
-  ["M9", 705.0, 122.0], ["M9", 705.0, 126.0], ["M9", 705.0, 130.0], ["M9", 705.0, 134.0], ["M9", 705.0, 138.0],
+  ["M9", 22.97, 2.0], ["M9", 27.03, 2.0], ["M9", 22.97, 6.0], ["M9", 27.03, 6.0], ["M9", 22.97, 10.0], ["M9", 27.03, 10.0], ["M9", 22.97, 14.0], ["M9", 27.03, 14.0], ["M9", 22.97, 18.0], ["M9", 27.03, 18.0],
+  ["M9", 62.97, 2.0], ["M9", 67.03, 2.0], ["M9", 62.97, 6.0], ["M9", 67.03, 6.0], ["M9", 62.97, 10.0], ["M9", 67.03, 10.0], ["M9", 62.97, 14.0], ["M9", 67.03, 14.0], ["M9", 62.97, 18.0], ["M9", 67.03, 18.0],
+  ["M9", 102.97, 2.0], ["M9", 107.03, 2.0], ["M9", 102.97, 6.0], ["M9", 107.03, 6.0], ["M9", 102.97, 10.0], ["M9", 107.03, 10.0], ["M9", 102.97, 14.0], ["M9", 107.03, 14.0], ["M9", 102.97, 18.0], ["M9", 107.03, 18.0],
+  ["M9", 142.97, 2.0], ["M9", 147.03, 2.0], ["M9", 142.97, 6.0], ["M9", 147.03, 6.0], ["M9", 142.97, 10.0], ["M9", 147.03, 10.0], ["M9", 142.97, 14.0], ["M9", 147.03, 14.0], ["M9", 142.97, 18.0], ["M9", 147.03, 18.0],
+  ["M9", 182.97, 2.0], ["M9", 187.03, 2.0], ["M9", 182.97, 6.0], ["M9", 187.03, 6.0], ["M9", 182.97, 10.0], ["M9", 187.03, 10.0], ["M9", 182.97, 14.0], ["M9", 187.03, 14.0], ["M9", 182.97, 18.0], ["M9", 187.03, 18.0],
+  ["M9", 222.97, 2.0], ["M9", 227.03, 2.0], ["M9", 222.97, 6.0], ["M9", 227.03, 6.0], ["M9", 222.97, 10.0], ["M9", 227.03, 10.0], ["M9", 222.97, 14.0], ["M9", 227.03, 14.0], ["M9", 222.97, 18.0], ["M9", 227.03, 18.0],
+  ["M9", 262.97, 2.0], ["M9", 267.03, 2.0], ["M9", 262.97, 6.0], ["M9", 267.03, 6.0], ["M9", 262.97, 10.0], ["M9", 267.03, 10.0], ["M9", 262.97, 14.0], ["M9", 267.03, 14.0], ["M9", 262.97, 18.0], ["M9", 267.03, 18.0],
+  ["M9", 302.97, 2.0], ["M9", 307.03, 2.0], ["M9", 302.97, 6.0], ["M9", 307.03, 6.0], ["M9", 302.97, 10.0], ["M9", 307.03, 10.0], ["M9", 302.97, 14.0], ["M9", 307.03, 14.0], ["M9", 302.97, 18.0], ["M9", 307.03, 18.0],
+  ["M9", 342.97, 2.0], ["M9", 347.03, 2.0], ["M9", 342.97, 6.0], ["M9", 347.03, 6.0], ["M9", 342.97, 10.0], ["M9", 347.03, 10.0], ["M9", 342.97, 14.0], ["M9", 347.03, 14.0], ["M9", 342.97, 18.0], ["M9", 347.03, 18.0],
+  ["M9", 382.97, 2.0], ["M9", 387.03, 2.0], ["M9", 382.97, 6.0], ["M9", 387.03, 6.0], ["M9", 382.97, 10.0], ["M9", 387.03, 10.0], ["M9", 382.97, 14.0], ["M9", 387.03, 14.0], ["M9", 382.97, 18.0], ["M9", 387.03, 18.0],
+  ["M9", 422.97, 2.0], ["M9", 427.03, 2.0], ["M9", 422.97, 6.0], ["M9", 427.03, 6.0], ["M9", 422.97, 10.0], ["M9", 427.03, 10.0], ["M9", 422.97, 14.0], ["M9", 427.03, 14.0], ["M9", 422.97, 18.0], ["M9", 427.03, 18.0],
+  ["M9", 462.97, 2.0], ["M9", 467.03, 2.0], ["M9", 462.97, 6.0], ["M9", 467.03, 6.0], ["M9", 462.97, 10.0], ["M9", 467.03, 10.0], ["M9", 462.97, 14.0], ["M9", 467.03, 14.0], ["M9", 462.97, 18.0], ["M9", 467.03, 18.0],
+  ["M9", 502.97, 2.0], ["M9", 507.03, 2.0], ["M9", 502.97, 6.0], ["M9", 507.03, 6.0], ["M9", 502.97, 10.0], ["M9", 507.03, 10.0], ["M9", 502.97, 14.0], ["M9", 507.03, 14.0], ["M9", 502.97, 18.0], ["M9", 507.03, 18.0],
+  ["M9", 542.97, 2.0], ["M9", 547.03, 2.0], ["M9", 542.97, 6.0], ["M9", 547.03, 6.0], ["M9", 542.97, 10.0], ["M9", 547.03, 10.0], ["M9", 542.97, 14.0], ["M9", 547.03, 14.0], ["M9", 542.97, 18.0], ["M9", 547.03, 18.0],
+  ["M9", 582.97, 2.0], ["M9", 587.03, 2.0], ["M9", 582.97, 6.0], ["M9", 587.03, 6.0], ["M9", 582.97, 10.0], ["M9", 587.03, 10.0], ["M9", 582.97, 14.0], ["M9", 587.03, 14.0], ["M9", 582.97, 18.0], ["M9", 587.03, 18.0],
+  ["M9", 622.97, 2.0], ["M9", 627.03, 2.0], ["M9", 622.97, 6.0], ["M9", 627.03, 6.0], ["M9", 622.97, 10.0], ["M9", 627.03, 10.0], ["M9", 622.97, 14.0], ["M9", 627.03, 14.0], ["M9", 622.97, 18.0], ["M9", 627.03, 18.0],
+  ["M9", 662.97, 2.0], ["M9", 667.03, 2.0], ["M9", 662.97, 6.0], ["M9", 667.03, 6.0], ["M9", 662.97, 10.0], ["M9", 667.03, 10.0], ["M9", 662.97, 14.0], ["M9", 667.03, 14.0], ["M9", 662.97, 18.0], ["M9", 667.03, 18.0],
+  ["M9", 702.97, 2.0], ["M9", 707.03, 2.0], ["M9", 702.97, 6.0], ["M9", 707.03, 6.0], ["M9", 702.97, 10.0], ["M9", 707.03, 10.0], ["M9", 702.97, 14.0], ["M9", 707.03, 14.0], ["M9", 702.97, 18.0], ["M9", 707.03, 18.0],
+  ["M9", 22.97, 42.0], ["M9", 27.03, 42.0], ["M9", 22.97, 46.0], ["M9", 27.03, 46.0], ["M9", 22.97, 50.0], ["M9", 27.03, 50.0], ["M9", 22.97, 54.0], ["M9", 27.03, 54.0], ["M9", 22.97, 58.0], ["M9", 27.03, 58.0],
+  ["M9", 62.97, 42.0], ["M9", 67.03, 42.0], ["M9", 62.97, 46.0], ["M9", 67.03, 46.0], ["M9", 62.97, 50.0], ["M9", 67.03, 50.0], ["M9", 62.97, 54.0], ["M9", 67.03, 54.0], ["M9", 62.97, 58.0], ["M9", 67.03, 58.0],
+  ["M9", 102.97, 42.0], ["M9", 107.03, 42.0], ["M9", 102.97, 46.0], ["M9", 107.03, 46.0], ["M9", 102.97, 50.0], ["M9", 107.03, 50.0], ["M9", 102.97, 54.0], ["M9", 107.03, 54.0], ["M9", 102.97, 58.0], ["M9", 107.03, 58.0],
+  ["M9", 142.97, 42.0], ["M9", 147.03, 42.0], ["M9", 142.97, 46.0], ["M9", 147.03, 46.0], ["M9", 142.97, 50.0], ["M9", 147.03, 50.0], ["M9", 142.97, 54.0], ["M9", 147.03, 54.0], ["M9", 142.97, 58.0], ["M9", 147.03, 58.0],
+  ["M9", 182.97, 42.0], ["M9", 187.03, 42.0], ["M9", 182.97, 46.0], ["M9", 187.03, 46.0], ["M9", 182.97, 50.0], ["M9", 187.03, 50.0], ["M9", 182.97, 54.0], ["M9", 187.03, 54.0], ["M9", 182.97, 58.0], ["M9", 187.03, 58.0],
+  ["M9", 222.97, 42.0], ["M9", 227.03, 42.0], ["M9", 222.97, 46.0], ["M9", 227.03, 46.0], ["M9", 222.97, 50.0], ["M9", 227.03, 50.0], ["M9", 222.97, 54.0], ["M9", 227.03, 54.0], ["M9", 222.97, 58.0], ["M9", 227.03, 58.0],
+  ["M9", 262.97, 42.0], ["M9", 267.03, 42.0], ["M9", 262.97, 46.0], ["M9", 267.03, 46.0], ["M9", 262.97, 50.0], ["M9", 267.03, 50.0], ["M9", 262.97, 54.0], ["M9", 267.03, 54.0], ["M9", 262.97, 58.0], ["M9", 267.03, 58.0],
+  ["M9", 302.97, 42.0], ["M9", 307.03, 42.0], ["M9", 302.97, 46.0], ["M9", 307.03, 46.0], ["M9", 302.97, 50.0], ["M9", 307.03, 50.0], ["M9", 302.97, 54.0], ["M9", 307.03, 54.0], ["M9", 302.97, 58.0], ["M9", 307.03, 58.0],
+  ["M9", 342.97, 42.0], ["M9", 347.03, 42.0], ["M9", 342.97, 46.0], ["M9", 347.03, 46.0], ["M9", 342.97, 50.0], ["M9", 347.03, 50.0], ["M9", 342.97, 54.0], ["M9", 347.03, 54.0], ["M9", 342.97, 58.0], ["M9", 347.03, 58.0],
+  ["M9", 382.97, 42.0], ["M9", 387.03, 42.0], ["M9", 382.97, 46.0], ["M9", 387.03, 46.0], ["M9", 382.97, 50.0], ["M9", 387.03, 50.0], ["M9", 382.97, 54.0], ["M9", 387.03, 54.0], ["M9", 382.97, 58.0], ["M9", 387.03, 58.0],
+  ["M9", 422.97, 42.0], ["M9", 427.03, 42.0], ["M9", 422.97, 46.0], ["M9", 427.03, 46.0], ["M9", 422.97, 50.0], ["M9", 427.03, 50.0], ["M9", 422.97, 54.0], ["M9", 427.03, 54.0], ["M9", 422.97, 58.0], ["M9", 427.03, 58.0],
+  ["M9", 462.97, 42.0], ["M9", 467.03, 42.0], ["M9", 462.97, 46.0], ["M9", 467.03, 46.0], ["M9", 462.97, 50.0], ["M9", 467.03, 50.0], ["M9", 462.97, 54.0], ["M9", 467.03, 54.0], ["M9", 462.97, 58.0], ["M9", 467.03, 58.0],
+  ["M9", 502.97, 42.0], ["M9", 507.03, 42.0], ["M9", 502.97, 46.0], ["M9", 507.03, 46.0], ["M9", 502.97, 50.0], ["M9", 507.03, 50.0], ["M9", 502.97, 54.0], ["M9", 507.03, 54.0], ["M9", 502.97, 58.0], ["M9", 507.03, 58.0],
+  ["M9", 542.97, 42.0], ["M9", 547.03, 42.0], ["M9", 542.97, 46.0], ["M9", 547.03, 46.0], ["M9", 542.97, 50.0], ["M9", 547.03, 50.0], ["M9", 542.97, 54.0], ["M9", 547.03, 54.0], ["M9", 542.97, 58.0], ["M9", 547.03, 58.0],
+  ["M9", 582.97, 42.0], ["M9", 587.03, 42.0], ["M9", 582.97, 46.0], ["M9", 587.03, 46.0], ["M9", 582.97, 50.0], ["M9", 587.03, 50.0], ["M9", 582.97, 54.0], ["M9", 587.03, 54.0], ["M9", 582.97, 58.0], ["M9", 587.03, 58.0],
+  ["M9", 622.97, 42.0], ["M9", 627.03, 42.0], ["M9", 622.97, 46.0], ["M9", 627.03, 46.0], ["M9", 622.97, 50.0], ["M9", 627.03, 50.0], ["M9", 622.97, 54.0], ["M9", 627.03, 54.0], ["M9", 622.97, 58.0], ["M9", 627.03, 58.0],
+  ["M9", 662.97, 42.0], ["M9", 667.03, 42.0], ["M9", 662.97, 46.0], ["M9", 667.03, 46.0], ["M9", 662.97, 50.0], ["M9", 667.03, 50.0], ["M9", 662.97, 54.0], ["M9", 667.03, 54.0], ["M9", 662.97, 58.0], ["M9", 667.03, 58.0],
+  ["M9", 702.97, 42.0], ["M9", 707.03, 42.0], ["M9", 702.97, 46.0], ["M9", 707.03, 46.0], ["M9", 702.97, 50.0], ["M9", 707.03, 50.0], ["M9", 702.97, 54.0], ["M9", 707.03, 54.0], ["M9", 702.97, 58.0], ["M9", 707.03, 58.0],
+  ["M9", 22.97, 82.0], ["M9", 27.03, 82.0], ["M9", 22.97, 86.0], ["M9", 27.03, 86.0], ["M9", 22.97, 90.0], ["M9", 27.03, 90.0], ["M9", 22.97, 94.0], ["M9", 27.03, 94.0], ["M9", 22.97, 98.0], ["M9", 27.03, 98.0],
+  ["M9", 62.97, 82.0], ["M9", 67.03, 82.0], ["M9", 62.97, 86.0], ["M9", 67.03, 86.0], ["M9", 62.97, 90.0], ["M9", 67.03, 90.0], ["M9", 62.97, 94.0], ["M9", 67.03, 94.0], ["M9", 62.97, 98.0], ["M9", 67.03, 98.0],
+  ["M9", 102.97, 82.0], ["M9", 107.03, 82.0], ["M9", 102.97, 86.0], ["M9", 107.03, 86.0], ["M9", 102.97, 90.0], ["M9", 107.03, 90.0], ["M9", 102.97, 94.0], ["M9", 107.03, 94.0], ["M9", 102.97, 98.0], ["M9", 107.03, 98.0],
+  ["M9", 142.97, 82.0], ["M9", 147.03, 82.0], ["M9", 142.97, 86.0], ["M9", 147.03, 86.0], ["M9", 142.97, 90.0], ["M9", 147.03, 90.0], ["M9", 142.97, 94.0], ["M9", 147.03, 94.0], ["M9", 142.97, 98.0], ["M9", 147.03, 98.0],
+  ["M9", 182.97, 82.0], ["M9", 187.03, 82.0], ["M9", 182.97, 86.0], ["M9", 187.03, 86.0], ["M9", 182.97, 90.0], ["M9", 187.03, 90.0], ["M9", 182.97, 94.0], ["M9", 187.03, 94.0], ["M9", 182.97, 98.0], ["M9", 187.03, 98.0],
+  ["M9", 222.97, 82.0], ["M9", 227.03, 82.0], ["M9", 222.97, 86.0], ["M9", 227.03, 86.0], ["M9", 222.97, 90.0], ["M9", 227.03, 90.0], ["M9", 222.97, 94.0], ["M9", 227.03, 94.0], ["M9", 222.97, 98.0], ["M9", 227.03, 98.0],
+  ["M9", 262.97, 82.0], ["M9", 267.03, 82.0], ["M9", 262.97, 86.0], ["M9", 267.03, 86.0], ["M9", 262.97, 90.0], ["M9", 267.03, 90.0], ["M9", 262.97, 94.0], ["M9", 267.03, 94.0], ["M9", 262.97, 98.0], ["M9", 267.03, 98.0],
+  ["M9", 302.97, 82.0], ["M9", 307.03, 82.0], ["M9", 302.97, 86.0], ["M9", 307.03, 86.0], ["M9", 302.97, 90.0], ["M9", 307.03, 90.0], ["M9", 302.97, 94.0], ["M9", 307.03, 94.0], ["M9", 302.97, 98.0], ["M9", 307.03, 98.0],
+  ["M9", 342.97, 82.0], ["M9", 347.03, 82.0], ["M9", 342.97, 86.0], ["M9", 347.03, 86.0], ["M9", 342.97, 90.0], ["M9", 347.03, 90.0], ["M9", 342.97, 94.0], ["M9", 347.03, 94.0], ["M9", 342.97, 98.0], ["M9", 347.03, 98.0],
+  ["M9", 382.97, 82.0], ["M9", 387.03, 82.0], ["M9", 382.97, 86.0], ["M9", 387.03, 86.0], ["M9", 382.97, 90.0], ["M9", 387.03, 90.0], ["M9", 382.97, 94.0], ["M9", 387.03, 94.0], ["M9", 382.97, 98.0], ["M9", 387.03, 98.0],
+  ["M9", 422.97, 82.0], ["M9", 427.03, 82.0], ["M9", 422.97, 86.0], ["M9", 427.03, 86.0], ["M9", 422.97, 90.0], ["M9", 427.03, 90.0], ["M9", 422.97, 94.0], ["M9", 427.03, 94.0], ["M9", 422.97, 98.0], ["M9", 427.03, 98.0],
+  ["M9", 462.97, 82.0], ["M9", 467.03, 82.0], ["M9", 462.97, 86.0], ["M9", 467.03, 86.0], ["M9", 462.97, 90.0], ["M9", 467.03, 90.0], ["M9", 462.97, 94.0], ["M9", 467.03, 94.0], ["M9", 462.97, 98.0], ["M9", 467.03, 98.0],
+  ["M9", 502.97, 82.0], ["M9", 507.03, 82.0], ["M9", 502.97, 86.0], ["M9", 507.03, 86.0], ["M9", 502.97, 90.0], ["M9", 507.03, 90.0], ["M9", 502.97, 94.0], ["M9", 507.03, 94.0], ["M9", 502.97, 98.0], ["M9", 507.03, 98.0],
+  ["M9", 542.97, 82.0], ["M9", 547.03, 82.0], ["M9", 542.97, 86.0], ["M9", 547.03, 86.0], ["M9", 542.97, 90.0], ["M9", 547.03, 90.0], ["M9", 542.97, 94.0], ["M9", 547.03, 94.0], ["M9", 542.97, 98.0], ["M9", 547.03, 98.0],
+  ["M9", 582.97, 82.0], ["M9", 587.03, 82.0], ["M9", 582.97, 86.0], ["M9", 587.03, 86.0], ["M9", 582.97, 90.0], ["M9", 587.03, 90.0], ["M9", 582.97, 94.0], ["M9", 587.03, 94.0], ["M9", 582.97, 98.0], ["M9", 587.03, 98.0],
+  ["M9", 622.97, 82.0], ["M9", 627.03, 82.0], ["M9", 622.97, 86.0], ["M9", 627.03, 86.0], ["M9", 622.97, 90.0], ["M9", 627.03, 90.0], ["M9", 622.97, 94.0], ["M9", 627.03, 94.0], ["M9", 622.97, 98.0], ["M9", 627.03, 98.0],
+  ["M9", 662.97, 82.0], ["M9", 667.03, 82.0], ["M9", 662.97, 86.0], ["M9", 667.03, 86.0], ["M9", 662.97, 90.0], ["M9", 667.03, 90.0], ["M9", 662.97, 94.0], ["M9", 667.03, 94.0], ["M9", 662.97, 98.0], ["M9", 667.03, 98.0],
+  ["M9", 702.97, 82.0], ["M9", 707.03, 82.0], ["M9", 702.97, 86.0], ["M9", 707.03, 86.0], ["M9", 702.97, 90.0], ["M9", 707.03, 90.0], ["M9", 702.97, 94.0], ["M9", 707.03, 94.0], ["M9", 702.97, 98.0], ["M9", 707.03, 98.0],
+  ["M9", 22.97, 122.0], ["M9", 27.03, 122.0], ["M9", 22.97, 126.0], ["M9", 27.03, 126.0], ["M9", 22.97, 130.0], ["M9", 27.03, 130.0], ["M9", 22.97, 134.0], ["M9", 27.03, 134.0], ["M9", 22.97, 138.0], ["M9", 27.03, 138.0],
+  ["M9", 62.97, 122.0], ["M9", 67.03, 122.0], ["M9", 62.97, 126.0], ["M9", 67.03, 126.0], ["M9", 62.97, 130.0], ["M9", 67.03, 130.0], ["M9", 62.97, 134.0], ["M9", 67.03, 134.0], ["M9", 62.97, 138.0], ["M9", 67.03, 138.0],
+  ["M9", 102.97, 122.0], ["M9", 107.03, 122.0], ["M9", 102.97, 126.0], ["M9", 107.03, 126.0], ["M9", 102.97, 130.0], ["M9", 107.03, 130.0], ["M9", 102.97, 134.0], ["M9", 107.03, 134.0], ["M9", 102.97, 138.0], ["M9", 107.03, 138.0],
+  ["M9", 142.97, 122.0], ["M9", 147.03, 122.0], ["M9", 142.97, 126.0], ["M9", 147.03, 126.0], ["M9", 142.97, 130.0], ["M9", 147.03, 130.0], ["M9", 142.97, 134.0], ["M9", 147.03, 134.0], ["M9", 142.97, 138.0], ["M9", 147.03, 138.0],
+  ["M9", 182.97, 122.0], ["M9", 187.03, 122.0], ["M9", 182.97, 126.0], ["M9", 187.03, 126.0], ["M9", 182.97, 130.0], ["M9", 187.03, 130.0], ["M9", 182.97, 134.0], ["M9", 187.03, 134.0], ["M9", 182.97, 138.0], ["M9", 187.03, 138.0],
+  ["M9", 222.97, 122.0], ["M9", 227.03, 122.0], ["M9", 222.97, 126.0], ["M9", 227.03, 126.0], ["M9", 222.97, 130.0], ["M9", 227.03, 130.0], ["M9", 222.97, 134.0], ["M9", 227.03, 134.0], ["M9", 222.97, 138.0], ["M9", 227.03, 138.0],
+  ["M9", 262.97, 122.0], ["M9", 267.03, 122.0], ["M9", 262.97, 126.0], ["M9", 267.03, 126.0], ["M9", 262.97, 130.0], ["M9", 267.03, 130.0], ["M9", 262.97, 134.0], ["M9", 267.03, 134.0], ["M9", 262.97, 138.0], ["M9", 267.03, 138.0],
+  ["M9", 302.97, 122.0], ["M9", 307.03, 122.0], ["M9", 302.97, 126.0], ["M9", 307.03, 126.0], ["M9", 302.97, 130.0], ["M9", 307.03, 130.0], ["M9", 302.97, 134.0], ["M9", 307.03, 134.0], ["M9", 302.97, 138.0], ["M9", 307.03, 138.0],
+  ["M9", 342.97, 122.0], ["M9", 347.03, 122.0], ["M9", 342.97, 126.0], ["M9", 347.03, 126.0], ["M9", 342.97, 130.0], ["M9", 347.03, 130.0], ["M9", 342.97, 134.0], ["M9", 347.03, 134.0], ["M9", 342.97, 138.0], ["M9", 347.03, 138.0],
+  ["M9", 382.97, 122.0], ["M9", 387.03, 122.0], ["M9", 382.97, 126.0], ["M9", 387.03, 126.0], ["M9", 382.97, 130.0], ["M9", 387.03, 130.0], ["M9", 382.97, 134.0], ["M9", 387.03, 134.0], ["M9", 382.97, 138.0], ["M9", 387.03, 138.0],
+  ["M9", 422.97, 122.0], ["M9", 427.03, 122.0], ["M9", 422.97, 126.0], ["M9", 427.03, 126.0], ["M9", 422.97, 130.0], ["M9", 427.03, 130.0], ["M9", 422.97, 134.0], ["M9", 427.03, 134.0], ["M9", 422.97, 138.0], ["M9", 427.03, 138.0],
+  ["M9", 462.97, 122.0], ["M9", 467.03, 122.0], ["M9", 462.97, 126.0], ["M9", 467.03, 126.0], ["M9", 462.97, 130.0], ["M9", 467.03, 130.0], ["M9", 462.97, 134.0], ["M9", 467.03, 134.0], ["M9", 462.97, 138.0], ["M9", 467.03, 138.0],
+  ["M9", 502.97, 122.0], ["M9", 507.03, 122.0], ["M9", 502.97, 126.0], ["M9", 507.03, 126.0], ["M9", 502.97, 130.0], ["M9", 507.03, 130.0], ["M9", 502.97, 134.0], ["M9", 507.03, 134.0], ["M9", 502.97, 138.0], ["M9", 507.03, 138.0],
+  ["M9", 542.97, 122.0], ["M9", 547.03, 122.0], ["M9", 542.97, 126.0], ["M9", 547.03, 126.0], ["M9", 542.97, 130.0], ["M9", 547.03, 130.0], ["M9", 542.97, 134.0], ["M9", 547.03, 134.0], ["M9", 542.97, 138.0], ["M9", 547.03, 138.0],
+  ["M9", 582.97, 122.0], ["M9", 587.03, 122.0], ["M9", 582.97, 126.0], ["M9", 587.03, 126.0], ["M9", 582.97, 130.0], ["M9", 587.03, 130.0], ["M9", 582.97, 134.0], ["M9", 587.03, 134.0], ["M9", 582.97, 138.0], ["M9", 587.03, 138.0],
+  ["M9", 622.97, 122.0], ["M9", 627.03, 122.0], ["M9", 622.97, 126.0], ["M9", 627.03, 126.0], ["M9", 622.97, 130.0], ["M9", 627.03, 130.0], ["M9", 622.97, 134.0], ["M9", 627.03, 134.0], ["M9", 622.97, 138.0], ["M9", 627.03, 138.0],
+  ["M9", 662.97, 122.0], ["M9", 667.03, 122.0], ["M9", 662.97, 126.0], ["M9", 667.03, 126.0], ["M9", 662.97, 130.0], ["M9", 667.03, 130.0], ["M9", 662.97, 134.0], ["M9", 667.03, 134.0], ["M9", 662.97, 138.0], ["M9", 667.03, 138.0],
+  ["M9", 702.97, 122.0], ["M9", 707.03, 122.0], ["M9", 702.97, 126.0], ["M9", 707.03, 126.0], ["M9", 702.97, 130.0], ["M9", 707.03, 130.0], ["M9", 702.97, 134.0], ["M9", 707.03, 134.0], ["M9", 702.97, 138.0], ["M9", 707.03, 138.0],
 ]

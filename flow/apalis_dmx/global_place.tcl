@@ -19,7 +19,112 @@ puts "global_place: [swap_scan_flops] spine flops swapped to their scan twins"
 # port buffers
 buffer_ports -buffer_cell $buffer_cell
 
-# south-west corner
+# ODU output buffers
+# The global placer took 590 of the 1,073 ODU output buffers more than 10 um from their pins, up
+# to 80 um, out of the crowded south band (top-route-11's placement), so each such output ran along
+# the band and back: odu_data[987]'s buffer stood 56 um east of its pin, and the output missed
+# setup by 836 ps (top-signoff-4). Each buffer is fixed under its pin in the three rows along the
+# south edge, three pins' pitch apart in a row, before the placer runs, so that the registers and
+# their inverters are drawn to the pins instead. Repair leaves them as they are (dont_touch).
+proc place_odu_output_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round(1.0 * $dbu)} {
+      lappend rows $row
+    }
+  }
+  set row_level {}
+  foreach row $rows {
+    lappend row_level [list $row [[$row getBBox] yMin]]
+  }
+  set levels [lsort -unique -integer [lmap item $row_level {lindex $item 1}]]
+  if {[llength $levels] < 3} {
+    error "global_place: [llength $levels] rows along the south edge for the ODU output buffers"
+  }
+  # occupied spans per row level, from the cells already fixed there (taps)
+  array set taken {}
+  foreach level $levels {
+    set taken($level) {}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach level $levels {
+      if {[$box yMin] <= $level && [$box yMax] > $level} {
+        lappend taken($level) [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[string match odu_* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+      set box [$bterm getBBox]
+      lappend pins [list $bterm [expr {([$box xMin] + [$box xMax]) / 2}]]
+    }
+  }
+  set placed 0
+  set moved 0
+  foreach item [lsort -integer -index 1 $pins] {
+    lassign $item bterm pin_x
+    set buffer NULL
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "NULL"} {
+      error "global_place: no output buffer on [$bterm getName]"
+    }
+    set width [[$buffer getMaster] getWidth]
+    set done 0
+    for {set shift 0} {$shift <= 40 && !$done} {incr shift} {
+      foreach level [lrange $levels 0 2] {
+        set row [lindex [lsearch -inline -index 1 -integer $row_level $level] 0]
+        set row_box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set x [expr {$origin + round(($pin_x - $width / 2.0 - $origin) / $site) * $site + $shift * $site}]
+        if {$x < [$row_box xMin] || $x + $width > [$row_box xMax]} {
+          continue
+        }
+        set free 1
+        foreach span $taken($level) {
+          lassign $span low high
+          if {$x < $high && $x + $width > $low} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          $buffer setOrient [$row getOrient]
+          $buffer setLocation $x $level
+          $buffer setPlacementStatus FIRM
+          # Kept as placed: a resized buffer could no longer stand on its fixed site.
+          $buffer setDoNotTouch 1
+          lappend taken($level) [list $x [expr {$x + $width}]]
+          incr placed
+          if {$shift > 0} {
+            incr moved
+          }
+          set done 1
+          break
+        }
+      }
+    }
+    if {!$done} {
+      error "global_place: no free site under [$bterm getName]"
+    }
+  }
+  puts "global_place: $placed ODU output buffers fixed under their pins, $moved of them shifted east of the pin by up to 40 sites"
+}
+place_odu_output_buffers
+
+# south corners
 # The rows of flops behind u_pair_1's east pins meet the ODU output flops along the south edge in
 # the spine's south-west corner. Placed at 85% there (top-route-9 at 72%, 100% after the scan
 # twins, the tree and the hold buffers), it held 5,535 of that route's 6,515 router markers. A
@@ -28,16 +133,28 @@ buffer_ports -buffer_cell $buffer_cell
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set spine_box [lindex [[$block findRegion spine] getBoundaries] 0]
-set corner_blockage [odb::dbBlockage_create $block [$spine_box xMin] [$spine_box yMin] \
-  [expr {[$spine_box xMin] + round(26.0 * $dbu)}] [expr {[$spine_box yMin] + round(25.0 * $dbu)}]]
-$corner_blockage setMaxDensity 50.0
+# The south-east corner is its mirror: u_pair_2's west pins face the spine there, and with only the
+# south-west corner held, top-route-11's placement reached 80 to 100% at x 400 to 420 um, y 0 to
+# 20 um, where 2,707 of its 4,750 router markers stood, so it is held the same way.
+set corner_width [expr {round(26.0 * $dbu)}]
+set corner_height [expr {round(25.0 * $dbu)}]
+set corner_blockages [list \
+  [odb::dbBlockage_create $block [$spine_box xMin] [$spine_box yMin] \
+    [expr {[$spine_box xMin] + $corner_width}] [expr {[$spine_box yMin] + $corner_height}]] \
+  [odb::dbBlockage_create $block [expr {[$spine_box xMax] - $corner_width}] [$spine_box yMin] \
+    [$spine_box xMax] [expr {[$spine_box yMin] + $corner_height}]]]
+foreach corner_blockage $corner_blockages {
+  $corner_blockage setMaxDensity 50.0
+}
 
 # global placement
 # Placement is driven by wire length and routability alone. The timing-driven mode kept 2,377 of
 # its buffers, which join no group, so the legalizer put them outside the spine's region, in the
 # channels and the east margin, and spine paths ran out to them and back (-3.0 ns at placement).
 global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
-odb::dbBlockage_destroy $corner_blockage
+foreach corner_blockage $corner_blockages {
+  odb::dbBlockage_destroy $corner_blockage
+}
 
 record_settings
 write_db $top_dir/global_place.odb

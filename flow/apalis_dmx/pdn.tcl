@@ -6,8 +6,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top grid
-# M9 straps of 6.4 um, a VDD and a VSS strap every 20 um, so that a bump on a 40 um grid per rail
-# always lands on a strap of its own net. M9 carries no signals, so its width costs no routing.
+# M9 pairs of 1.96 um straps, a VDD and a VSS pair every 20 um, so that a bump on a 40 um grid per
+# rail always lands on a pair of its own net. M9 carries no signals, so its width costs no routing.
 # The top's own cells (spine, channels, margins) get thin M5 straps between the rails and M8,
 # because the 12 um channels and the edge margins can fall between two M9 straps. pdngen leaves
 # the M5 straps out over the partitions.
@@ -35,7 +35,16 @@ set m8_pairs 7
 set m8_pitch [format %.3f [expr {($partition_north - $partition_south - 2 * $m8_width - $m8_spacing) / ($m8_pairs - 1)}]]
 set m8_offset [format %.3f [expr {$partition_south + $m8_width / 2 - $core_south}]]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 6.4 -spacing 3.6 -pitch 20.0 -offset 5.0 -extend_to_boundary
+# M9 pairs
+# The kit allows M9 no wider than 2 um (M9.W.5; the 6.4 um straps of top-route-11 broke it 38 times
+# in top-signoff-4). Each rail's 6.4 um strap is now a pair of 1.96 um straps 2.1 um apart, inside
+# the wide strap's footprint and centred where it was (VSS at 5 + 20k um, VDD at 15 + 20k um), so
+# that a bump's pad covers both. pdngen drops a strap that stands 2 um or less from another on the
+# layer without a message (a third strap 1.1 um and 1.5 um from its neighbours was left out), so
+# two straps a rail are what fits. They keep 61% of the M9 metal.
+foreach offset {2.97 7.03} {
+  add_pdn_stripe -grid top -layer M9 -width 1.96 -spacing 8.04 -pitch 20.0 -offset $offset -extend_to_boundary
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8}

@@ -6,7 +6,8 @@ source [file dirname [info script]]/keep_in_core.tcl
 
 # Signals route from M2, as in the partition, and M1 carries only the cells' pins.
 set signal_layers M2-M7
-set_thread_count 10
+# The route has the machine to itself (15 cores): 14 threads from top-route-12 on, 10 before.
+set_thread_count 14
 
 # Trunk nets from the west pin and to the partitions' clock drivers cross the partitions, where
 # only M6 and M7 are free, and those two layers are nearly empty.
@@ -72,6 +73,61 @@ report_worst_slack -min -digits 1 > $reports/route_repair_shift_hold.txt
 keep_in_core
 legalize
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+
+# clock trunk layers
+# The first global route keeps the trunk nets to the partitions' clock drivers on M6 and M7, but
+# after the repair's incremental route, top-route-11 had the net to u_pair_2's and u_pair_3's
+# drivers and the ODU registers' delay chain on M4 and M5, 240 um each through the north margin
+# over u_pair_2 and back: 237 ps of wire at SS, which left u_pair_3's lane inputs 128 ps short of
+# hold at FF and the ODU registers 155 ps late (top-signoff-4). A fresh global route of the
+# repaired netlist puts them back, so it runs whenever a trunk net has more than 10 um of guides
+# below M6.
+proc low_trunk_guides {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set low {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
+      continue
+    }
+    # Guides in a gcell that holds one of the net's pins are its pin access, and are not counted.
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set pin_box [$iterm getBBox]
+      lappend pins [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    }
+    set length 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] >= 6} {
+        continue
+      }
+      set box [$guide getBox]
+      set access 0
+      foreach pin $pins {
+        lassign $pin x y
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set access 1
+          break
+        }
+      }
+      if {!$access} {
+        set length [expr {$length + max([$box dx], [$box dy])}]
+      }
+    }
+    if {$length > 10 * $dbu} {
+      lappend low [format "%s %.0f um" [$net getName] [expr {$length / double($dbu)}]]
+    }
+  }
+  return $low
+}
+set low_trunks [low_trunk_guides]
+puts "route: trunk nets with guides below M6 after the repair: [llength $low_trunks] ([join $low_trunks {, }])"
+if {[llength $low_trunks] > 0} {
+  global_route -congestion_report_file $reports/route_congestion_final.rpt
+  set low_trunks [low_trunk_guides]
+  puts "route: trunk nets with guides below M6 after a fresh global route: [llength $low_trunks] ([join $low_trunks {, }])"
+}
 puts "route: after repair [exec cat $reports/route_repair_timing.txt | tr "\n" " "] shift [exec cat $reports/route_repair_shift_hold.txt]"
 write_db $top_dir/groute.odb
 
