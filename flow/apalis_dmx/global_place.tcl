@@ -24,8 +24,15 @@ buffer_ports -buffer_cell $buffer_cell
 # to 80 um, out of the crowded south band (top-route-11's placement), so each such output ran along
 # the band and back: odu_data[987]'s buffer stood 56 um east of its pin, and the output missed
 # setup by 836 ps (top-signoff-4). Each buffer is fixed under its pin in the three rows along the
-# south edge, three pins' pitch apart in a row, before the placer runs, so that the registers and
-# their inverters are drawn to the pins instead. Repair leaves them as they are (dont_touch).
+# south edge, three pins' pitch apart in a row, once global placement is done, and the legalizer
+# makes room for them. They are not dont_touch, since repair must be free to buffer the net from
+# the inverter (RSZ-3006 stops repair_design at a dont_touch load). Fixed before global placement
+# (top-place-14), they left the top-level region with almost nothing to spread, the placer's
+# routability mode took its congestion snapshot at the first iteration, before the spine had
+# spread, inflated the spine by 43%, found no density for it and went back to the plain
+# placement: the global route then met 3,436 overflows after three extra iterations, most of
+# them in the GMP decoder at x = 380 to 420 um (top-route-12, stopped), against 108 with the
+# buffers fixed after the placer (top-gpvar-1).
 proc place_odu_output_buffers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -104,8 +111,6 @@ proc place_odu_output_buffers {} {
           $buffer setOrient [$row getOrient]
           $buffer setLocation $x $level
           $buffer setPlacementStatus FIRM
-          # Kept as placed: a resized buffer could no longer stand on its fixed site.
-          $buffer setDoNotTouch 1
           lappend taken($level) [list $x [expr {$x + $width}]]
           incr placed
           if {$shift > 0} {
@@ -122,7 +127,6 @@ proc place_odu_output_buffers {} {
   }
   puts "global_place: $placed ODU output buffers fixed under their pins, $moved of them shifted east of the pin by up to 40 sites"
 }
-place_odu_output_buffers
 
 # south corners
 # The rows of flops behind u_pair_1's east pins meet the ODU output flops along the south edge in
@@ -152,6 +156,7 @@ foreach corner_blockage $corner_blockages {
 # its buffers, which join no group, so the legalizer put them outside the spine's region, in the
 # channels and the east margin, and spine paths ran out to them and back (-3.0 ns at placement).
 global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+place_odu_output_buffers
 foreach corner_blockage $corner_blockages {
   odb::dbBlockage_destroy $corner_blockage
 }
