@@ -677,6 +677,60 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 
      - 78,229 um2
+   * - top-ir-2
+     - top, the routed top of top-route-11 with the grid built again by commit 00f1111 (M9 pairs)
+     - static IR analysis in a session of its own
+     - 
+     - 
+     - 
+     - 
+     - 
+     - IR 1.34% / 0.93% (1.12% / 0.83% on the grid as routed)
+   * - top-place-14
+     - top, commit 00f1111 (M9 pairs, both south corners held, ODU buffers fixed before global placement), partition of pair-pdn-6
+     - placement and scan
+     - -22.5
+     - -44.9
+     - 
+     - 
+     - 
+     - 78,089 um2; routability mode fell back at iteration 1
+   * - top-cts-12
+     - top, from top-place-14
+     - clock tree and repair
+     - -41.4
+     - -384.5
+     - +10.0 (shift +10.0)
+     - 
+     - 
+     - 78,865 um2; all failing paths in the GMP sums
+   * - top-route-12
+     - top, from top-cts-12, 14 threads
+     - global route, stopped in its extra iterations after 34 minutes
+     - 
+     - 
+     - 
+     - 3,530 after three extra iterations (own run)
+     - 
+     - overflow in the GMP decoder at x 380-420 um, y 40-100 um
+   * - top-gpvar-1
+     - top, global placement from top-place-14's floorplan, ODU buffers fixed before or after the placer
+     - global placement and a global route with three extra iterations
+     - 
+     - 
+     - 
+     - 5,205 (before) against 108 (after)
+     - 
+     - after the placer: routability snapshot at iteration 224, inverter to buffer 22.3 um
+   * - top-place-15
+     - top, commit 82e8afd (ODU buffers fixed after global placement), partition of pair-pdn-6
+     - placement and scan
+     - +3.5
+     - 0.0
+     - 
+     - 
+     - 
+     - 78,237 um2; south-east corner 40-50% in 5 um bins
 
 Records
 -------
@@ -703,9 +757,10 @@ Records
 * ``top_route.rst``: the partition clock nets at global route, the clock-tree stage's
   partition clock drivers, the top's detailed route and the scan lockup paths (top-groute-diag,
   top-cts-2, top-route-3, top-cts-3, top-cts-4, top-route-4, top-place-9, top-cts-5, top-route-5,
-  top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1,
+  top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15,
   top-groute-9, top-groute-9a, top-route-9).
-* ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1).
+* ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1), and
+  the M9 pairs for the kit's width rule (top-ir-2).
 * ``gmp_pipeline.rst``: the spine's timing change after the RTL freeze and its checks
   (top-synth-3 and -4, top-place-6 to -8).
 * ``top_floorplan.rst``: the top floorplan and the stopped placement (top-floorplan-1).

@@ -25,22 +25,25 @@ is main's partition build, and its whole sign-off run ends SIGNOFF PASS with 27 
 with named reasons from the placed-timing reports (commits b6aed7e and 67ab328) brought the
 top's placed timing from -286.6 ps to +0.4 ps (run top-place-8).
 
-The top with every change of the last runs (scan twins before placement, the south-west corner
-blockage, held port buffers, the scan_en tree, the delayed hclk tree, bit-ordered ODU pins and
-the new grid; top-place-13, top-cts-11) was routed in 13 passes (top-route-11). The south-west
-corner is clear, but 4,750 router markers remain, 2,707 of them in the band of the lane crossbar
-and the ODU output registers along the south edge (x = 400 to 420 um), and the detours there cost
--867.7 ps of setup and -147.2 ps of hold on the flow's extraction. Its timing ECO was stopped in
-a detailed route that took up every marker, so the routed top went to sign-off without an ECO
-(`runs/top_route.rst`). The scan shift through all 24 chains of its final netlist passes with no
-macro enabled. Its whole sign-off run (top-signoff-4) ends SIGNOFF FAIL: 18 checks pass, among
-them grid, equiv, rtl, bench, gatesim and mutants; setup (-466.4 ps), output setup (-836.2 ps),
-hold (-128.2 ps at FF), slew (4,387 pins), port clock skew (154.8 ps) and the route, DRC and LVS
-faults all sit in the south band. It also found two faults of the flow: a synchronizer's first
-stage ahead of a lockup latch in the scan chains (fixed in the scan stage, not yet run) and M9
-straps of 6.4 um in the top grid against the kit's 2 um limit (`runs/top_signoff.rst`). The
-new grid meets the top's IR share in sign-off (1.07% and 0.82% against 1.7%). Every
-open item stands in `signoff/pending` and in the runs table.
+The top with every change of the earlier runs (top-place-13, top-cts-11) was routed in 13 passes
+(top-route-11) and signed off whole without a timing ECO (top-signoff-4): SIGNOFF FAIL, 18 checks
+pass, among them grid, equiv, rtl, bench, gatesim and mutants; setup (-466.4 ps), output setup
+(-836.2 ps), hold (-128.2 ps at FF), slew (4,387 pins), port clock skew (154.8 ps) and the route,
+DRC and LVS faults remain. Read back path by path, nearly all of it has three causes
+(`runs/top_route.rst`): the repair's incremental global route moved the clock trunk net to
+u_pair_2, u_pair_3 and the ODU registers' delay chain from M6 and M7 to 240 um of M4 and M5 (237 ps
+of wire: u_pair_3's lane-input hold and the ODU registers' lateness); the global placer took 590
+of the 1,073 ODU output buffers more than 10 um from their pins (the output and slew misses); and
+the spine's south-east corner, the mirror of the one a blockage had cleared, held most router
+markers. The flow now routes globally afresh when a trunk net runs below M6, fixes each ODU buffer
+under its pin after global placement, holds both south corners at half density, and builds the
+top grid's M9 as pairs of 1.96 um straps for the kit's 2 um width rule (own IR estimate 1.34% and
+0.93% against the top's 1.7%, `runs/top_grid.rst`). The scan stage keeps synchronizer first
+stages off lockup latches. A first run with the buffers fixed before global placement defeated
+the placer's routability mode and its global route did not converge (top-place-14, top-route-12,
+stopped); with them fixed after it, the placed top meets setup (+3.5 ps, top-place-15). That top
+has not been routed yet. The scan shift through all 24 chains of top-route-11's final netlist
+passes with no macro enabled. Every open item stands in `signoff/pending` and in the runs table.
 
 ![Routed top](runs/apalis_dmx_route.png)
 
@@ -70,10 +73,10 @@ model and are estimates.
 | scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 DLLx1 lockup latches; partition 6 chains of 855/856 | top-route-11, pair-pdn-5 |
 | macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains of the final netlists, `scripts/scan_shift.py` | top-route-11 with pair-pdn-5 |
 | early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 28.8 ps at FF (open; 29.4 ps in pair-pdn-5, 45.4 ps in pair-pdn-2); macro inputs meet hold, +18.0 ps at FF in flat timing (`scripts/targets/macro_clock.py`) | pair-pdn-6, flat-3 |
-| top constraints | `signoff run --early` | passes on the placed top and on the top after its tree (5 checks each), and on the placed partition | top-place-8, top-cts-3, CI |
+| top constraints | `signoff run --early` | passes on the placed top and on the top after its tree (5 checks each), and on the placed partition | top-place-8, top-cts-3, top-place-15, CI |
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
 | SLVT share | at most 28% of cells | 0% at both levels and assembled (no SLVT cell used) | top-route-11, pair-pdn-5 |
-| static IR drop | 2% per rail, split 1.7% top and 0.3% partition | met: partition VDD 0.17%, VSS 0.19%; top VDD 1.07%, VSS 0.82% (3.43% and 3.25% on the old grid); both levels 1.24% and 1.02%. The top grid's 6.4 um M9 straps break the kit's 2 um width rule, so the figure waits on a grid that meets it | pair-signoff-8, top-signoff-4b |
+| static IR drop | 2% per rail, split 1.7% top and 0.3% partition | met: partition VDD 0.17%, VSS 0.19%; top VDD 1.07%, VSS 0.82% (3.43% and 3.25% on the old grid); both levels 1.24% and 1.02%. Those 6.4 um M9 straps broke the kit's 2 um width rule; the grid now has pairs of 1.96 um, own estimate 1.34% and 0.93% on top-route-11's database (not yet in sign-off) | pair-signoff-8, top-signoff-4b, top-ir-2 |
 | top routing | no overflow, no DRC marker | top-route-11: 0 overflow at global route (21 extra iterations), 4,750 markers after 13 passes, 2,707 of them in the south band at x = 400 to 420 um; the south-west corner of top-route-9 (5,535 of its 6,515) is clear. Sign-off: routing 4 of 40 rules, DRC faults in the south band and 38 M9 straps over 2 um, 177 LVS shorts | top-route-11, top-signoff-4 |
 | partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc and lvs pass | pair-pdn-6, pair-signoff-8 |
 
