@@ -731,6 +731,24 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 
      - 78,237 um2; south-east corner 40-50% in 5 um bins
+   * - top-cts-13
+     - top, from top-place-15
+     - clock tree and repair
+     - -0.5
+     - -0.5
+     - +9.8 (shift +10.0)
+     - 
+     - 
+     - 79,053 um2; 4,426 + 208 hold buffers
+   * - top-route-13
+     - top, from top-cts-13, 14 threads
+     - global route and repair; stopped in legalization (DPL-0017)
+     - -51.3 after repair (-165.8 at global route)
+     - -149.4
+     - +10.0 (-23.3 at global route)
+     - 0 (after 14 extra iterations)
+     - 
+     - wire 1,334,356 um at global route; no routed database
 
 Records
 -------
@@ -757,7 +775,7 @@ Records
 * ``top_route.rst``: the partition clock nets at global route, the clock-tree stage's
   partition clock drivers, the top's detailed route and the scan lockup paths (top-groute-diag,
   top-cts-2, top-route-3, top-cts-3, top-cts-4, top-route-4, top-place-9, top-cts-5, top-route-5,
-  top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15,
+  top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15, top-cts-13, top-route-13,
   top-groute-9, top-groute-9a, top-route-9).
 * ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1), and
   the M9 pairs for the kit's width rule (top-ir-2).

@@ -41,8 +41,11 @@ top grid's M9 as pairs of 1.96 um straps for the kit's 2 um width rule (own IR e
 0.93% against the top's 1.7%, `runs/top_grid.rst`). The scan stage keeps synchronizer first
 stages off lockup latches. A first run with the buffers fixed before global placement defeated
 the placer's routability mode and its global route did not converge (top-place-14, top-route-12,
-stopped); with them fixed after it, the placed top meets setup (+3.5 ps, top-place-15). That top
-has not been routed yet. The scan shift through all 24 chains of top-route-11's final netlist
+stopped); with them fixed after it, the placed top meets setup (+3.5 ps, top-place-15), its tree
+stage nearly so (-0.5 ps, hold +9.8 ps, top-cts-13), and its global route converges with no
+overflow (1,334,356 um; -51.3 ps and +10.0 ps after the repair), but the stage stopped in the
+legalization after the repair (DPL-0017 on a GMP decoder cell, top-route-13), so no routed top of
+these fixes exists yet. The scan shift through all 24 chains of top-route-11's final netlist
 passes with no macro enabled. Every open item stands in `signoff/pending` and in the runs table.
 
 ![Routed top](runs/apalis_dmx_route.png)
@@ -59,7 +62,7 @@ model and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | met in every mode: setup +3.3 ps at SS, hold +14.1 ps at FF, no slew miss (sign-off, SIGNOFF PASS) | pair-pdn-6, pair-signoff-8 |
-| core clock, top | as above | routed top of top-route-11, no ECO (sign-off): setup -466.4 ps in func (937 endpoints), output -836.2 ps, hold -128.2 ps at FF (1,515 endpoints), nearly all in the south band where the route detoured; flat -906.0 ps and -127.7 ps. top-route-9 read -90.0 ps, -43.5 ps and -7.6 ps (top-signoff-3) | top-signoff-4, flat-3, top-signoff-3 |
+| core clock, top | as above | routed top of top-route-11, no ECO (sign-off): setup -466.4 ps in func (937 endpoints), output -836.2 ps, hold -128.2 ps at FF (1,515 endpoints), nearly all in the south band where the route detoured; flat -906.0 ps and -127.7 ps. top-route-9 read -90.0 ps, -43.5 ps and -7.6 ps (top-signoff-3). With the fixes read back from it: +3.5 ps placed, -0.5 ps and hold +9.8 ps after the tree, -51.3 ps and +10.0 ps after the global-route repair (estimates; the stage then stopped in legalization) | top-signoff-4, flat-3, top-signoff-3, top-place-15, top-cts-13, top-route-13 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
