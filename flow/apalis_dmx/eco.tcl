@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/keep_in_core.tcl
+source [file dirname [info script]]/keep_in_region.tcl
 
 # Signals route from M2, as in the partition, and M1 carries only the cells' pins.
 set signal_layers M2-M7
@@ -77,6 +78,8 @@ if {[info exists ::env(TOP_ECO)] && !$::env(TOP_ECO)} {
     puts [format "eco: shift hold %.1f ps before its repair" [expr {1e12 * $shift_hold_slack}]]
     repair_timing -hold -hold_margin 15
     keep_in_core
+    join_spine_region
+    keep_in_region
     puts "eco: repaired [clock format [clock seconds] -format %H:%M]"
   } legalize [list -droute_end_iter $eco_route_end_iter]
   set fillers {}

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/keep_in_core.tcl
+source [file dirname [info script]]/keep_in_region.tcl
 
 # Signals route from M2, as in the partition, and M1 carries only the cells' pins.
 set signal_layers M2-M7
@@ -71,6 +72,8 @@ read_sdc [file join [file dirname $sdc_file] shift.sdc]
 repair_timing -hold -hold_margin 10
 report_worst_slack -min -digits 1 > $reports/route_repair_shift_hold.txt
 keep_in_core
+join_spine_region
+keep_in_region
 legalize
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
 

@@ -75,7 +75,8 @@ TOP_ROUTE_PASSES ?= 13
 $(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb FORCE
 	@echo "TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES)" > $(TOP_DIR)/route_setting.txt
 	$(call top_stamp,$(TOP_DIR)/cts.odb $(TOP_DIR)/route_setting.txt $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \
-	  flow/apalis_dmx/route.tcl flow/apalis_dmx/legalize.tcl flow/apalis_dmx/repair.tcl flow/apalis_dmx/keep_in_core.tcl)
+	  flow/apalis_dmx/route.tcl flow/apalis_dmx/legalize.tcl flow/apalis_dmx/repair.tcl flow/apalis_dmx/keep_in_core.tcl \
+	  flow/apalis_dmx/keep_in_region.tcl)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
 	TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES) $(call top_openroad,$(PARTITION_VIEWS)) flow/apalis_dmx/route.tcl > $(TOP_DIR)/route.log 2>&1 || (tail -20 $(TOP_DIR)/route.log; exit 1)
@@ -91,7 +92,7 @@ $(TOP_DIR)/eco.sha: $(TOP_DIR)/route.odb FORCE
 	@echo "TOP_ECO=$(TOP_ECO) TOP_ECO_PASSES=$(TOP_ECO_PASSES)" > $(TOP_DIR)/eco_setting.txt
 	$(call top_stamp,$(TOP_DIR)/route.odb $(TOP_DIR)/eco_setting.txt $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \
 	  flow/apalis_dmx/eco.tcl flow/apalis_dmx/repair.tcl flow/apalis_dmx/legalize.tcl flow/apalis_dmx/keep_in_core.tcl \
-	  flow/common/eco.tcl)
+	  flow/apalis_dmx/keep_in_region.tcl flow/common/eco.tcl)
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha
 	for pass in $$(seq 1 $(TOP_ECO_PASSES)); do \
