@@ -48,8 +48,14 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -digit
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1
 utl::redirectFileEnd
 
+# The extraction above drops the router's patches (min-area fill on the wires) from the database in
+# memory: top-route-14's routed database held 207,841 patch shapes and the database this stage
+# wrote with TOP_ECO=0 none, so sign-off's routing check found 34,762 min-area faults (top-signoff-5).
+# With the ECO off, the routed database file itself goes on.
 if {[info exists ::env(TOP_ECO)] && !$::env(TOP_ECO)} {
   puts "eco: not run (TOP_ECO=0), the routed database goes on unchanged"
+  file copy -force $eco_input $top_dir/eco_pass$eco_pass.odb
+  exit 0
 } else {
   set block [ord::get_db_block]
   # The router works on every marker that the route stage left, not only on the touched nets, and
