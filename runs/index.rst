@@ -749,6 +749,33 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 0 (after 14 extra iterations)
      - 
      - wire 1,334,356 um at global route; no routed database
+   * - top-route-14
+     - top, commit 1187303 (spine group kept inside its region before legalization), from top-cts-13, 14 threads
+     - global route, repair, legalization, 13 detailed-route passes (1:49), TOP_ECO=0, GDS
+     - -100.6 (flow's extraction; -51.3 after the global-route repair)
+     - -7,605.5
+     - -66.5
+     - 0 (after 14 extra iterations)
+     - 1,605
+     - 79,156 um2; wire 1,158,921 um; trunk nets stay on M6/M7; final database without the router's patches (fixed in ca3419c)
+   * - top-signoff-5
+     - top, the routed top of top-route-14 without an ECO, with the partition of pair-pdn-6, --record
+     - whole sign-off run, SIGNOFF FAIL (crossings and clocks only on their pending rows, removed)
+     - -100.6 (outputs met)
+     - -7,639
+     - -66.1 (FF)
+     - 
+     - 108 LVS shorts
+     - 1,867 slew pins, capacitance met, IR 1.316% / 0.934%, grid, power, levels pass; 34,762 min-area faults from the missing patches
+   * - flat-4
+     - both levels, top-route-14 and pair-pdn-6, FLAT_JOBS=3
+     - flat timing in every mode at SS and FF, macro inputs
+     - -100.6 (func SS)
+     - -7,767.4
+     - -66.1 (FF)
+     - 
+     - 
+     - macro inputs hold +18.3 ps at FF, +76.1 ps at SS; scan shift passes
 
 Records
 -------
@@ -767,7 +794,7 @@ Records
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of
   the top's shift simulation.
 * ``top_signoff.rst``: the top's first whole sign-off run, flat timing and the hand-off views
-  (top-signoff-1 to top-signoff-4, flat-1 to flat-3) and the scan-input setting of equiv and rtl (equiv-2,
+  (top-signoff-1 to top-signoff-5, flat-1 to flat-4) and the scan-input setting of equiv and rtl (equiv-2,
   rtl-2).
 * ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by
   ``signoff run --record``.
@@ -775,7 +802,7 @@ Records
 * ``top_route.rst``: the partition clock nets at global route, the clock-tree stage's
   partition clock drivers, the top's detailed route and the scan lockup paths (top-groute-diag,
   top-cts-2, top-route-3, top-cts-3, top-cts-4, top-route-4, top-place-9, top-cts-5, top-route-5,
-  top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15, top-cts-13, top-route-13,
+  top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15, top-cts-13, top-route-13, top-route-14,
   top-groute-9, top-groute-9a, top-route-9).
 * ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1), and
   the M9 pairs for the kit's width rule (top-ir-2).

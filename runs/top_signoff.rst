@@ -310,3 +310,95 @@ partition's 0.18% and 0.19% the two levels add to 1.24% and 1.02% against 2%
 gone from ``signoff/pending``. The M9 straps that carry this result are 6.4 um wide and break
 ``M9.W.5`` (above), so the grid must reach the same drop with straps of at most 2 um. The power
 of the whole top at TT is 345.4 mW, each partition counted with the 77.16 mW of its own run.
+
+Sign-off of top-route-14 (top-signoff-5)
+----------------------------------------
+
+The routed top of top-route-14 (commit 1187303, no timing ECO) went through a whole run with
+``--record`` (``-j 8``, 55 minutes), against the partition of pair-pdn-6 and its report::
+
+    SIGNOFF FAIL apalis_dmx (not signed off): 21 passed; failed: crossings, clocks; open: size, routing, drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``crossings`` and ``clocks`` failed only on "nothing fails under the pending row": every other
+item of both passes, so their rows are gone from ``signoff/pending``. The synchronizer first stage
+no longer feeds a lockup latch (the scan stage's fix), and the port registers' clock skew is
+within its bound now that the trunk net to u_pair_2, u_pair_3 and the ODU registers' delay chain
+stays on M6 and M7 (423 um of its 449 um routed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-signoff-4 (top-route-11)
+     - top-signoff-5 (top-route-14)
+   * - setup at SS (func, mbist)
+     - -466.4 ps, 937 endpoints
+     - -100.6 ps, 320 endpoints, -7.6 ns in all (``u_ts_demux`` ``lane_trib[15]_reg`` to
+       ``u_gmp_decode`` ``s3_slots[31]_reg``); -10.3 ps at TT from ``scan_in[0]``
+   * - output setup at SS
+     - -836.2 ps at ``odu_data[987]``
+     - met
+   * - hold at FF
+     - -128.2 ps, 1,515 endpoints (``lane_data[933]`` into ``u_pair_3``)
+     - -66.1 ps, 677 endpoints (``accumulator[65]_reg`` to ``rd_data[112]_reg``); -42.1 ps at
+       SS, 441 endpoints (``u_pair_2`` ``rd_data[254]`` to ``rd_data[766]_reg``)
+   * - slew at SS
+     - 4,387 pins (worst 1,836 ps)
+     - 1,867 pins (worst 814 ps at ``wire6047/A``), 256 at TT, 197 at FF
+   * - capacitance
+     - 151 pins
+     - met
+   * - port buffers
+     - 24 ``scan_out`` ports driven by their ``scan_mode`` gates
+     - the same 24
+   * - port clock skew, crossings
+     - 154.8 ps; a first stage ahead of a lockup latch
+     - met; met
+   * - grid, power, IR, levels
+     - M9.W.5 on 38 straps; power and IR not run in the whole run (4b: 1.07% / 0.82%)
+     - pass; IR 1.316% / 0.934% against 1.7%; levels pass
+   * - router, DRC and LVS faults
+     - south band at x = 410 to 420 um; 177 shorts
+     - GMP decoder clusters at x = 300 to 310 um and 365 to 395 um; 108 shorts, 11 shapes of the
+       database missing from the GDS; 34,762 min-area faults (below)
+   * - structure, equiv, rtl, bench, gatesim, mutants, coverage, macros, corners, sdc
+     - pass
+     - pass
+
+The routing check found 66,355 faults, 34,762 of them min-area on M2 to M6 (23,210 on M2, at pin
+accesses such as the ``clk`` pin's) and 29,930 corner spacings, which top-signoff-4 did not have
+(4,735 faults in all, one corner spacing). The router's own report of top-route-14 lists neither.
+Read back: the routed database holds 207,841 patch shapes on its nets (``write_def`` of
+``route.odb``) and the final DEF none. The ECO stage, even with ``TOP_ECO=0``, extracts the
+routed top for its report and then wrote the database from memory, and the extraction drops the
+router's patches (the finish stage already wrote its database ahead of extraction for that
+reason). The stage now passes the routed database file on unchanged when the ECO is off (commit
+ca3419c); the layout checks were run again on the corrected final database (top-signoff-5b).
+
+Timing, read back path by path:
+
+* The worst setup paths run from ``u_ts_demux``'s ``lane_trib`` registers into the GMP
+  decoder's ``s3_cm`` and ``s3_slots`` registers. At the tree stage's placement estimate the same
+  path had +51.5 ps; routed, its data arrives 133 ps later (1,810.9 against 1,665.3 ps at SS) on
+  the same cells, with slews of 157 to 203 ps on their nets: the wires in the decoder's crowded
+  clusters came out longer than the estimate (the same clusters hold the router's markers).
+* The hold misses end at the ``rd_data`` registers of the spine, which the clock gate
+  ``u_rd_data_gate`` feeds. Their clock arrives 119 ps later at FF than at the tree stage
+  (657.4 against 538.0 ps): 43 ps on the trunk net to the ``rd_data`` delay chain (449 um routed,
+  423 um of it on M6 and M7) and 64 ps on one leaf-level net of the gated tree,
+  ``clknet_3_7__leaf_u_spine/rd_data_clk``, 158 um routed over M2 to M7 to seven leaf buffers
+  (44.6 fF, 174 ps slew at FF, 25.1 fF at the tree stage's estimate). The launching register's
+  clock (``accumulator[65]_reg``) moved by 11.5 ps. The tree is balanced on the placement estimate, which these long
+  clock nets exceed.
+
+Flat timing of top-route-14 with the partition of pair-pdn-6 (flat-4, ``FLAT_JOBS=3``) agrees with
+sign-off: setup -100.6 ps in func at SS, hold -61.6 ps at SS and -66.1 ps at FF, in func, mbist
+and shift alike. The macros' inputs meet hold by 18.3 ps at FF at the least
+(``u_pair_0/u_sram_l0_c0/u_macro/addr_in[4]``). Through the partition ports the top's misses show
+as spine outputs (``rd_data``) of u_pair_0 to u_pair_2 missing hold by 32.6 to 61.1 ps at SS and
+u_pair_3's lane inputs by 30.9 ps at FF; u_pair_0's spine inputs miss setup by 42.9 ps at SS. The
+hand-off budgets were not written again from this run. The scan shift through all 24 chains of
+the final netlists passes with no macro enabled (``runs/scan_shift_top_excerpt.txt``), and the
+target scripts (``runs/targets_excerpt.txt``) give the top's IR share as 1.316% and 0.934%, both
+levels 1.490% and 1.128% against 2%.
+

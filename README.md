@@ -25,44 +25,41 @@ is main's partition build, and its whole sign-off run ends SIGNOFF PASS with 27 
 with named reasons from the placed-timing reports (commits b6aed7e and 67ab328) brought the
 top's placed timing from -286.6 ps to +0.4 ps (run top-place-8).
 
-The top with every change of the earlier runs (top-place-13, top-cts-11) was routed in 13 passes
-(top-route-11) and signed off whole without a timing ECO (top-signoff-4): SIGNOFF FAIL, 18 checks
-pass, among them grid, equiv, rtl, bench, gatesim and mutants; setup (-466.4 ps), output setup
-(-836.2 ps), hold (-128.2 ps at FF), slew (4,387 pins), port clock skew (154.8 ps) and the route,
-DRC and LVS faults remain. Read back path by path, nearly all of it has three causes
-(`runs/top_route.rst`): the repair's incremental global route moved the clock trunk net to
-u_pair_2, u_pair_3 and the ODU registers' delay chain from M6 and M7 to 240 um of M4 and M5 (237 ps
-of wire: u_pair_3's lane-input hold and the ODU registers' lateness); the global placer took 590
-of the 1,073 ODU output buffers more than 10 um from their pins (the output and slew misses); and
-the spine's south-east corner, the mirror of the one a blockage had cleared, held most router
-markers. The flow now routes globally afresh when a trunk net runs below M6, fixes each ODU buffer
-under its pin after global placement, holds both south corners at half density, and builds the
-top grid's M9 as pairs of 1.96 um straps for the kit's 2 um width rule (own IR estimate 1.34% and
-0.93% against the top's 1.7%, `runs/top_grid.rst`). The scan stage keeps synchronizer first
-stages off lockup latches. A first run with the buffers fixed before global placement defeated
-the placer's routability mode and its global route did not converge (top-place-14, top-route-12,
-stopped); with them fixed after it, the placed top meets setup (+3.5 ps, top-place-15), its tree
-stage nearly so (-0.5 ps, hold +9.8 ps, top-cts-13), and its global route converges with no
-overflow (1,334,356 um; -51.3 ps and +10.0 ps after the repair), but the stage stopped in the
-legalization after the repair (DPL-0017 on a GMP decoder cell, top-route-13), so no routed top of
-these fixes exists yet. The scan shift through all 24 chains of top-route-11's final netlist
-passes with no macro enabled. Every open item stands in `signoff/pending` and in the runs table.
+The top of top-route-14 is routed with every fix read back from its predecessors and signed off
+whole without a timing ECO (top-signoff-5): SIGNOFF FAIL, 21 checks pass, among them grid,
+power, IR (1.316% and 0.934% against the top's 1.7%), levels, clocks (port clock skew met),
+crossings, equiv, rtl, bench, gatesim, mutants and coverage; output setup and capacitance are met.
+Open are setup (-100.6 ps at SS, 320 endpoints, in the GMP decoder), hold (-66.1 ps at FF, 677
+endpoints, at the spine's `rd_data` registers), 1,867 slew pins, 24 `scan_out` ports without an
+output buffer, the router's 1,605 markers in three clusters of the GMP decoder with their DRC
+faults and 108 LVS shorts, and the spine's size. Read back (`runs/top_signoff.rst`): the
+decoder's routed wires in its crowded clusters are longer than the placement estimate (its worst
+path 133 ps slower than at the tree stage), and the clock tree, balanced on that estimate, has
+long routed nets (the `rd_data` registers' clock 119 ps later at FF, 64 ps of it on one 158 um
+leaf-level net). Two flow faults were found and fixed on the way: the legalization after the
+route stage's repair failed because the repair had upsized three cells partly out of the spine's
+region (top-route-13; fixed in commit 1187303), and the ECO stage with the ECO off wrote the
+routed database after an extraction that drops the router's patches, which gave the first final
+database 34,762 min-area faults (commit ca3419c; the layout checks were run again on the
+corrected database, top-signoff-5b). Flat timing (flat-4) agrees with sign-off; the scan shift
+through all 24 chains of the final netlists passes with no macro enabled. Every open item stands
+in `signoff/pending` and in the runs table.
 
 ![Routed top](runs/apalis_dmx_route.png)
 
-The routed top (run top-route-11): the four partitions, the east pair mirrored, with the spine
+The routed top (run top-route-14): the four partitions, the east pair mirrored, with the spine
 between them and the fly-over wires on M6 and M7.
 
 ## Targets
 
 Figures come from the runs in `runs/index.rst`, each on the commit and flow that its record names;
-the partition's latest are from pair-pdn-6 and pair-signoff-8 and the top's from top-route-11 and top-signoff-4. SRAM figures rest on its abstract, typical-only
+the partition's latest are from pair-pdn-6 and pair-signoff-8 and the top's from top-route-14 and top-signoff-5. SRAM figures rest on its abstract, typical-only
 model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | met in every mode: setup +3.3 ps at SS, hold +14.1 ps at FF, no slew miss (sign-off, SIGNOFF PASS) | pair-pdn-6, pair-signoff-8 |
-| core clock, top | as above | routed top of top-route-11, no ECO (sign-off): setup -466.4 ps in func (937 endpoints), output -836.2 ps, hold -128.2 ps at FF (1,515 endpoints), nearly all in the south band where the route detoured; flat -906.0 ps and -127.7 ps. top-route-9 read -90.0 ps, -43.5 ps and -7.6 ps (top-signoff-3). With the fixes read back from it: +3.5 ps placed, -0.5 ps and hold +9.8 ps after the tree, -51.3 ps and +10.0 ps after the global-route repair (estimates; the stage then stopped in legalization) | top-signoff-4, flat-3, top-signoff-3, top-place-15, top-cts-13, top-route-13 |
+| core clock, top | as above | routed top of top-route-14, no ECO (sign-off): setup -100.6 ps in func and mbist at SS (320 endpoints, GMP decoder), outputs met, hold -66.1 ps at FF (677 endpoints, spine `rd_data` registers) and -42.1 ps at SS; flat -100.6 ps and -66.1 ps. top-route-11 read -466.4 ps, -836.2 ps at the outputs and -128.2 ps (top-signoff-4). Estimates before the route: +3.5 ps placed, -0.5 ps and hold +9.8 ps after the tree, -51.3 ps and +10.0 ps after the global-route repair | top-signoff-5, flat-4, top-signoff-4, top-place-15, top-cts-13, top-route-14 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
@@ -73,14 +70,14 @@ model and are estimates.
 | spine cells | about 19,000 (sign-off bar 57,000) | 73,527 synthesized (76,031 at the freeze) | top-synth-4 |
 | partition utilization | 53% | 53.0% at placement, 59.3% at the final stage (`scripts/targets/utilization.py`) | pair-backend-2, pair-pdn-6 |
 | top outline | about 5:1, one partition high, channels at most 12 um | 718 x 141 um (5.1:1), channels 11.976 um | top-floorplan-2 |
-| scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 DLLx1 lockup latches; partition 6 chains of 855/856 | top-route-11, pair-pdn-5 |
-| macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains of the final netlists, `scripts/scan_shift.py` | top-route-11 with pair-pdn-5 |
-| early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 28.8 ps at FF (open; 29.4 ps in pair-pdn-5, 45.4 ps in pair-pdn-2); macro inputs meet hold, +18.0 ps at FF in flat timing (`scripts/targets/macro_clock.py`) | pair-pdn-6, flat-3 |
+| scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 DLLx1 lockup latches, no synchronizer first stage at a lockup latch (sign-off crossings pass); partition 6 chains of 855/856 | top-route-14, top-signoff-5, pair-pdn-6 |
+| macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains of the final netlists, `scripts/scan_shift.py` | top-route-14 with pair-pdn-6 |
+| early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 28.8 ps at FF (open; 29.4 ps in pair-pdn-5, 45.4 ps in pair-pdn-2); macro inputs meet hold, +18.3 ps at FF in flat timing (`scripts/targets/macro_clock.py`) | pair-pdn-6, flat-4 |
 | top constraints | `signoff run --early` | passes on the placed top and on the top after its tree (5 checks each), and on the placed partition | top-place-8, top-cts-3, top-place-15, CI |
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
-| SLVT share | at most 28% of cells | 0% at both levels and assembled (no SLVT cell used) | top-route-11, pair-pdn-5 |
-| static IR drop | 2% per rail, split 1.7% top and 0.3% partition | met: partition VDD 0.17%, VSS 0.19%; top VDD 1.07%, VSS 0.82% (3.43% and 3.25% on the old grid); both levels 1.24% and 1.02%. Those 6.4 um M9 straps broke the kit's 2 um width rule; the grid now has pairs of 1.96 um, own estimate 1.34% and 0.93% on top-route-11's database (not yet in sign-off) | pair-signoff-8, top-signoff-4b, top-ir-2 |
-| top routing | no overflow, no DRC marker | top-route-11: 0 overflow at global route (21 extra iterations), 4,750 markers after 13 passes, 2,707 of them in the south band at x = 400 to 420 um; the south-west corner of top-route-9 (5,535 of its 6,515) is clear. Sign-off: routing 4 of 40 rules, DRC faults in the south band and 38 M9 straps over 2 um, 177 LVS shorts | top-route-11, top-signoff-4 |
+| SLVT share | at most 28% of cells | 0% at both levels and assembled (no SLVT cell used) | top-route-14, pair-pdn-6 |
+| static IR drop | 2% per rail, split 1.7% top and 0.3% partition | met: partition VDD 0.17%, VSS 0.19%; top VDD 1.316%, VSS 0.934% on the grid of 1.96 um M9 pairs (own estimate 1.34% and 0.93%, top-ir-2); both levels 1.490% and 1.128% | pair-signoff-8, top-signoff-5, top-ir-2 |
+| top routing | no overflow, no DRC marker | top-route-14: 0 overflow at global route (14 extra iterations), 1,605 markers after 13 passes (top-route-11: 4,750), all on M2 to M5 in three clusters of the GMP decoder (x = 300 to 320 um, y = 80 to 140 um; x = 360 to 400 um, y = 20 to 80 um); the south band is clear. Sign-off: see top-signoff-5b for the layout checks on the database with the router's patches; 108 LVS shorts | top-route-14, top-signoff-5, top-signoff-5b |
 | partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc and lvs pass | pair-pdn-6, pair-signoff-8 |
 
 ## RTL freeze
