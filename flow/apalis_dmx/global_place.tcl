@@ -17,7 +17,13 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 puts "global_place: [swap_scan_flops] spine flops swapped to their scan twins"
 
 # port buffers
+# In func the scan_out ports are constant (scan_mode is 0), and buffer_ports passes constant ports
+# by: all 24 met their scan_mode gates with no buffer (port_buffers in top-signoff-4 and -5). The
+# case analysis on scan_mode is lifted while it runs; on the floorplan of top-place-15 it then
+# buffers all 24 (none before).
+unset_case_analysis [get_ports scan_mode]
 buffer_ports -buffer_cell $buffer_cell
+set_case_analysis 0 [get_ports scan_mode]
 
 # ODU output buffers
 # The global placer took 590 of the 1,073 ODU output buffers more than 10 um from their pins, up
