@@ -767,6 +767,15 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 108 LVS shorts
      - 1,867 slew pins, capacitance met, IR 1.316% / 0.934%, grid, power, levels pass; 34,762 min-area faults from the missing patches
+   * - top-signoff-5b
+     - top, top-route-14's final database made again with the router's patches (commit ca3419c)
+     - --only routing,drc,lvs
+     - 
+     - 
+     - 
+     - 
+     - 1,611 routing faults; 110 LVS shorts
+     - DRC: M4/M5 faults in the GMP clusters, 772 M6.W.2 and 41,017 V6.S at the grid's via stacks
    * - flat-4
      - both levels, top-route-14 and pair-pdn-6, FLAT_JOBS=3
      - flat timing in every mode at SS and FF, macro inputs

@@ -402,3 +402,41 @@ the final netlists passes with no macro enabled (``runs/scan_shift_top_excerpt.t
 target scripts (``runs/targets_excerpt.txt``) give the top's IR share as 1.316% and 0.934%, both
 levels 1.490% and 1.128% against 2%.
 
+Layout checks on the corrected final database (top-signoff-5b)
+--------------------------------------------------------------
+
+With the ECO stage fixed (commit ca3419c), ``make TOP_ECO=0 top-gds`` made the final database, DEF
+and GDS of top-route-14 again from the routed database file; its DEF holds the 207,841 patch
+shapes. ``signoff run signoff/apalis_dmx.toml --only routing,drc,lvs -j 8`` (own ``--out``, 32
+minutes)::
+
+    OPEN  lvs          6 of 7 items passed, 499 s
+    OPEN  routing      4 of 35 items passed, 980 s
+    OPEN  drc          3 of 18 items passed, 1942 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - top-signoff-5 (final database without patches)
+     - top-signoff-5b (with patches)
+   * - routing faults
+     - 66,355 (34,762 min-area, 29,930 corner spacing)
+     - 1,611 (761 end-of-line keep-outs, 349 shorts, 187 metal spacings, 185 end-of-line
+       spacings, 104 cut spacings), against the router's own 1,605
+   * - DRC rules failed
+     - 20, among them 3,096 M2.S.6, 11,494 M3.S.6, 56,787 V1.M2.EN.2 and 11 shapes missing from
+       the GDS
+     - 15: M4 and M5 spacing, width and bend faults in the GMP decoder's clusters, and the
+       M6.W.2 (772) and V6.S (41,017) faults below
+   * - LVS
+     - 108 shorts, 11 shapes missing from the GDS
+     - 110 shorts; GDS and database agree
+
+Every routing fault and short lies in the GMP decoder's clusters: 854 at x = 300 to 320 um,
+y = 80 to 140 um (the spine region's west edge), and 744 at x = 360 to 400 um, y = 20 to 100 um.
+The M6.W.2 and V6.S faults stand at the 2.7 um pitch of the M5 straps along the y of an M8 strap
+(for example x = 300.00, 302.70, 305.40 um at y = 131.15 um), which we read as the grid's M5-to-M8
+via stacks; top-signoff-4 had 773 and 41,349 of them in other windows. This is read from their
+positions only, not traced to the shapes. The deck ran on 216 of the die's 1,080 windows.
+

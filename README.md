@@ -77,7 +77,7 @@ model and are estimates.
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
 | SLVT share | at most 28% of cells | 0% at both levels and assembled (no SLVT cell used) | top-route-14, pair-pdn-6 |
 | static IR drop | 2% per rail, split 1.7% top and 0.3% partition | met: partition VDD 0.17%, VSS 0.19%; top VDD 1.316%, VSS 0.934% on the grid of 1.96 um M9 pairs (own estimate 1.34% and 0.93%, top-ir-2); both levels 1.490% and 1.128% | pair-signoff-8, top-signoff-5, top-ir-2 |
-| top routing | no overflow, no DRC marker | top-route-14: 0 overflow at global route (14 extra iterations), 1,605 markers after 13 passes (top-route-11: 4,750), all on M2 to M5 in three clusters of the GMP decoder (x = 300 to 320 um, y = 80 to 140 um; x = 360 to 400 um, y = 20 to 80 um); the south band is clear. Sign-off: see top-signoff-5b for the layout checks on the database with the router's patches; 108 LVS shorts | top-route-14, top-signoff-5, top-signoff-5b |
+| top routing | no overflow, no DRC marker | top-route-14: 0 overflow at global route (14 extra iterations), 1,605 markers after 13 passes (top-route-11: 4,750), all on M2 to M5 in three clusters of the GMP decoder (x = 300 to 320 um, y = 80 to 140 um; x = 360 to 400 um, y = 20 to 80 um); the south band is clear. Sign-off on the database with the router's patches: 1,611 routing faults (the same clusters), DRC M4/M5 faults there and 772 M6.W.2 and 41,017 V6.S faults at the grid's M5-to-M8 via stacks (read from their positions), 110 LVS shorts | top-route-14, top-signoff-5, top-signoff-5b |
 | partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc and lvs pass | pair-pdn-6, pair-signoff-8 |
 
 ## RTL freeze
