@@ -42,7 +42,10 @@ region (top-route-13; fixed in commit 1187303), and the ECO stage with the ECO o
 routed database after an extraction that drops the router's patches, which gave the first final
 database 34,762 min-area faults (commit ca3419c; the layout checks were run again on the
 corrected database, top-signoff-5b). Flat timing (flat-4) agrees with sign-off; the scan shift
-through all 24 chains of the final netlists passes with no macro enabled. Every open item stands
+through all 24 chains of the final netlists passes with no macro enabled. Global placement now also
+buffers the 24 `scan_out` ports, which `buffer_ports` had passed by as constant in func (commit
+6872799); that change starts at global placement and has not yet been through a routed top, so
+the built top is that of commit ca3419c. Every open item stands
 in `signoff/pending` and in the runs table.
 
 ![Routed top](runs/apalis_dmx_route.png)
