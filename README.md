@@ -32,7 +32,7 @@ crossings, equiv, rtl, bench, gatesim, mutants and coverage; output setup and ca
 Open are setup (-100.6 ps at SS, 320 endpoints, in the GMP decoder), hold (-66.1 ps at FF, 677
 endpoints, at the spine's `rd_data` registers), 1,867 slew pins, 24 `scan_out` ports without an
 output buffer, the router's 1,605 markers in three clusters of the GMP decoder with their DRC
-faults and 108 LVS shorts, and the spine's size. Read back (`runs/top_signoff.rst`): the
+faults and 110 LVS shorts (top-signoff-5b), and the spine's size. Read back (`runs/top_signoff.rst`): the
 decoder's routed wires in its crowded clusters are longer than the placement estimate (its worst
 path 133 ps slower than at the tree stage), and the clock tree, balanced on that estimate, has
 long routed nets (the `rd_data` registers' clock 119 ps later at FF, 64 ps of it on one 158 um
