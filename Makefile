@@ -197,7 +197,8 @@ ci-pair: $(PAIR)/global_place.odb
 	@grep -q "^checks: pass" $(PAIR)/logs/checks.log
 
 # every level in order: the partition to GDS, its views and sign-off, then the top, flat timing,
-# the hand-off views and the own checks
+# the hand-off views and the own checks; scripts/check_lockup_paths.sh proves the false paths of the
+# top's functional and BIST modes from the scan inputs and through the lockup latches
 signoff: gds-pair views-pair $(PAIR)/dmx_lane_pair.lef
 	signoff run signoff/dmx_lane_pair.toml -j 8 --out $(BUILD)/signoff/dmx_lane_pair
 	$(MAKE) top-gds
@@ -206,6 +207,7 @@ signoff: gds-pair views-pair $(PAIR)/dmx_lane_pair.lef
 	python3 scripts/handoff_views.py $(PAIR)/dmx_lane_pair.lef constraints/dmx_lane_pair/dmx_lane_pair.sdc $(BUILD)/flat handoff
 	python3 scripts/scan_shift.py apalis_dmx --netlist $(TOP_DIR)/final.v --netlist $(PAIR)/final.v \
 	  --chains $(TOP_DIR)/scan_chains.txt --out $(BUILD)/scan_shift_final
+	bash scripts/check_lockup_paths.sh $(TOP_DIR)/final.odb $(PAIR)/final.odb
 	bash scripts/targets/run_all.sh
 
 clean-pair:

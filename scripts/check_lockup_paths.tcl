@@ -1,10 +1,11 @@
-# Scan lockup outputs reach only SI pins that scan_en selects
+# Scan lockup outputs and scan inputs reach only SI pins that scan_en selects
 #
 # LOCKUP_CHECK_DB names a database. At the top (LOCKUP_CHECK_LEVEL=top) every scan_lockup_* latch
-# output is followed through buffers, and each load must be a partition's scan input or the SI
-# pin of a scan flop whose SE is on the scan_en net. In the partition (level partition) the same
-# is asked of every scan_in port. The top's functional and BIST modes rely on it for their false
-# path through the lockup latches.
+# output and every scan_in port is followed through buffers, and each load must be a partition's
+# scan input, the SI pin of a scan flop whose SE is on the scan_en net, or the D pin of a
+# scan_lockup_* latch (whose own output is checked in turn). In the partition (level partition)
+# the same is asked of every scan_in port. The top's functional and BIST modes rely on it for
+# their false paths through the lockup latches and from the scan inputs.
 
 set level $::env(LOCKUP_CHECK_LEVEL)
 read_db $::env(LOCKUP_CHECK_DB)
@@ -30,16 +31,23 @@ proc buffered_nets {net} {
   return $nets
 }
 
+# Both levels follow the scan_en port's own net. The top's check started from u_pair_0's scan_en
+# pin until the ECO's slew repair put buffers between the port and that pin (top-eco-6), after
+# which the spine's other enable branches were not found from there.
+set enable_net [[$block findBTerm scan_en] getNet]
 if {$level eq "top"} {
-  set enable_net [[[$block findInst u_pair_0] findITerm scan_en] getNet]
   set sources {}
   foreach inst [$block getInsts] {
     if {[string match scan_lockup_* [$inst getName]]} {
       lappend sources [[$inst findITerm Q] getNet]
     }
   }
+  foreach bterm [$block getBTerms] {
+    if {[string match {scan_in*} [$bterm getName]]} {
+      lappend sources [$bterm getNet]
+    }
+  }
 } else {
-  set enable_net [[$block findBTerm scan_en] getNet]
   set sources {}
   foreach bterm [$block getBTerms] {
     if {[string match {scan_in*} [$bterm getName]]} {
@@ -70,6 +78,9 @@ foreach source $sources {
       }
       incr loads
       if {$master eq "dmx_lane_pair" && [string match {scan_in*} $pin]} {
+        continue
+      }
+      if {$level eq "top" && [string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
         continue
       }
       if {[regexp {^SDF} $master] && $pin eq "SI"} {

@@ -99,6 +99,10 @@ if {$timing_mode ne "shift"} {
     if {[llength $lockup_outputs] > 0} {
         set_false_path -from [get_clocks clk] -through $lockup_outputs -to [get_clocks clk]
     }
+    # The scan inputs, held still in these modes, reach only SI pins that scan_en = 0 deselects,
+    # directly, through a lockup latch or through a partition's scan input (the same check shows
+    # it), so their paths have no function here. They stay timed in shift.
+    set_false_path -from [get_ports {scan_in[*]}]
 }
 
 # Core reset

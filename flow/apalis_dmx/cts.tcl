@@ -379,6 +379,8 @@ puts "cts: [exec head -4 $reports/cts_timing.txt | tr "\n" " "]"
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks hclk]
+# and the scan inputs' false path of func and mbist, so that their shift hold is repaired
+unset_path_exceptions -from [get_ports {scan_in[*]}]
 read_sdc $shift_sdc
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10

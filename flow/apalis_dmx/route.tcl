@@ -69,6 +69,8 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -digit
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks hclk]
+# and the scan inputs' false path of func and mbist, so that their shift hold is repaired
+unset_path_exceptions -from [get_ports {scan_in[*]}]
 read_sdc [file join [file dirname $sdc_file] shift.sdc]
 repair_timing -hold -hold_margin 10
 report_worst_slack -min -digits 1 > $reports/route_repair_shift_hold.txt
