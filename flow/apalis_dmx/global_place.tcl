@@ -176,7 +176,13 @@ lappend corner_blockages $band_blockage
 # Placement is driven by wire length and routability alone. The timing-driven mode kept 2,377 of
 # its buffers, which join no group, so the legalizer put them outside the spine's region, in the
 # channels and the east margin, and spine paths ran out to them and back (-3.0 ns at placement).
-global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1
+# The spine's group holds about 70% of its free area with the padding, so the placer raises its
+# target above 0.55 (GPL-0302), and its routability mode raised it further with each inflation,
+# to 0.98 at the snapshot it kept (GPL-0057, top-place-18). Cells then packed to 86 to 100% in
+# 4 um bins beside bins of 10 to 30%, and 97 of the 174 markers of top-eco-6 lay in one such
+# stretch in the spine's south-west corner (x 320 to 340 um, y 0 to 24 um). The routability
+# mode's density is held to 0.80.
+global_placement -routability_driven -density 0.55 -pad_left 1 -pad_right 1 -routability_max_density 0.80
 place_odu_output_buffers
 foreach corner_blockage $corner_blockages {
   odb::dbBlockage_destroy $corner_blockage
