@@ -28,6 +28,69 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 set reports $top_dir/reports
 file mkdir $reports
 
+# clock nets with far registers
+# A clock buffer that drives registers far from itself gives the farthest of them a slow clock
+# edge: in top-signoff-8 the rd_data tree's level-2 buffer clknet_2_0__leaf drove 12 loads over
+# 32 x 52 um, and its farthest register, 64 um away, saw 88.2 ps at TT against the 60 ps clock
+# slew limit. Registers more than limit_um from their clock buffer get a buffer of their own,
+# placed a quarter of the way from the clock buffer to their centre, so that the long wire to them
+# is driven by a buffer with no other load and leaves the first net short. It runs before the
+# repair, so that the repair sees their new clock.
+proc split_far_clock_sinks {limit_um cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($limit_um * $dbu)}]
+  set made 0
+  set count 0
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} {
+        lappend far [get_full_name [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set cx [expr {(0.75 * $dx + 0.25 * $sx / double([llength $far])) / $dbu}]
+    set cy [expr {(0.75 * $dy + 0.25 * $sy / double([llength $far])) / $dbu}]
+    set name clock_far_$made
+    insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [get_pins $far] \
+      -location [list $cx $cy] -buffer_name $name -net_name ${name}_net
+    puts [format "eco: %s drives %d registers of %s beyond %.0f um, at (%.1f, %.1f) um" $name [llength $far] [$net getName] $limit_um $cx $cy]
+    lappend names $name
+    incr made
+    incr count [llength $far]
+  }
+  return [list $made $count $names]
+}
+
 # one pass
 # The pass repairs on the extracted parasitics of the routed top and legalizes as the tree and route
 # stages do (cells over a partition go to its nearer side first). An incremental global route gives
@@ -63,8 +126,9 @@ if {[info exists ::env(TOP_ECO)] && !$::env(TOP_ECO)} {
   exit 0
 } else {
   set block [ord::get_db_block]
-  # The router runs passes 0 to TOP_ECO_ROUTE_PASSES - 1, 13 passes by default as in the route stage.
-  set eco_route_end_iter [expr {([info exists ::env(TOP_ECO_ROUTE_PASSES)] ? $::env(TOP_ECO_ROUTE_PASSES) : 13) - 1}]
+  # The router runs passes 0 to TOP_ECO_ROUTE_PASSES - 1, 16 by default: the last passes of
+  # top-eco-6 still took the markers from 552 to 335, 247 and 174 at 3 to 5 minutes each.
+  set eco_route_end_iter [expr {([info exists ::env(TOP_ECO_ROUTE_PASSES)] ? $::env(TOP_ECO_ROUTE_PASSES) : 16) - 1}]
   set_routing_layers -signal M2-M7 -clock M6-M7
   set_global_routing_layer_adjustment M6-M7 0.0
   remove_fillers
@@ -78,15 +142,31 @@ if {[info exists ::env(TOP_ECO)] && !$::env(TOP_ECO)} {
     dict set held_masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+  # Made inside the incremental route, so that their nets get guides; they are legalized with the
+  # repair's cells.
+  lassign [split_far_clock_sinks 40 BUFx8_ASAP7_75t_L] far_buffers far_registers far_names
+  puts "eco: $far_buffers clock buffers for $far_registers registers far from their clock buffer"
   # The nets that repair makes carry no wire until the route, so it chose BUFx2 for 523 of the
   # long-wire and slew buffers of top-eco-5b, one of them driving 46 fF at 310 ps on the worst path
   # of top-signoff-7. The two weakest buffers are kept out until the hold repair.
   set weak_buffers [get_lib_cells -quiet {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
   set_dont_use $weak_buffers
+  # Margins
+  # A net that the repair makes or changes is timed with no wire until the route (EST-0027), so the
+  # repair reads its own moves as better than they route. In top-eco-6 it ended at -24.4 ps on the
+  # one scan_in path it could not mend and met every other endpoint (+0.5 ps with the scan inputs'
+  # false path), and after the route the logic paths read -45.0 ps in sign-off, 222 pins missed
+  # the slew limit at SS and one endpoint missed hold by 8.9 ps. A global-route estimate of the
+  # repaired netlist (trial top-eco-6g on top-route-17) read hold at -83.6 ps where the SPEF read
+  # +15.0 ps, and its repair overflowed the global route; a route estimate read ahead of the SPEF stops the
+  # repair (EST-0104). So the repair keeps the SPEF and asks for margins of about what the route
+  # took: 40 ps of setup and 20% of slew and capacitance. Hold keeps its 15 ps: at 20 ps the same
+  # trial put in 7,841 hold buffers where top-eco-6 had 3,438 (its setup repair had also sized up
+  # 486 cells).
   puts "eco: repair_design [clock format [clock seconds] -format %H:%M]"
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   puts "eco: setup repair [clock format [clock seconds] -format %H:%M]"
-  repair_timing -setup -repair_tns 100 -max_passes 40
+  repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 40
   unset_dont_use $weak_buffers
   puts "eco: hold repair [clock format [clock seconds] -format %H:%M]"
   repair_timing -hold -hold_margin 15
@@ -94,6 +174,8 @@ if {[info exists ::env(TOP_ECO)] && !$::env(TOP_ECO)} {
   unset_case_analysis [get_ports scan_en]
   unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks clk]
   unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks hclk]
+  # and the scan inputs' false path of func and mbist, so that their shift hold is repaired
+  unset_path_exceptions -from [get_ports {scan_in[*]}]
   read_sdc [file join [file dirname $sdc_file] shift.sdc]
   set shift_hold_slack [sta::worst_slack_cmd min]
   puts [format "eco: shift hold %.1f ps before its repair" [expr {1e12 * $shift_hold_slack}]]

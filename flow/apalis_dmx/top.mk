@@ -85,11 +85,11 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
 # Each pass extracts the routed database in a session of its own, repairs on that SPEF, and routes
 # every signal net again from the guides (flow/apalis_dmx/eco.tcl says why not only the touched
 # ones). TOP_ECO_PASSES sets the number of passes, TOP_ECO_ROUTE_PASSES the detailed router's
-# passes in each (13 by default), and TOP_ECO=0 passes the routed database on unchanged. All three
+# passes in each (16 by default), and TOP_ECO=0 passes the routed database on unchanged. All three
 # settings are part of the stamp.
 TOP_ECO ?= 1
 TOP_ECO_PASSES ?= 1
-TOP_ECO_ROUTE_PASSES ?= 13
+TOP_ECO_ROUTE_PASSES ?= 16
 $(TOP_DIR)/eco.sha: $(TOP_DIR)/route.odb FORCE
 	@echo "TOP_ECO=$(TOP_ECO) TOP_ECO_PASSES=$(TOP_ECO_PASSES) TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES)" > $(TOP_DIR)/eco_setting.txt
 	$(call top_stamp,$(TOP_DIR)/route.odb $(TOP_DIR)/eco_setting.txt $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \

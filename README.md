@@ -137,7 +137,7 @@ scripts on their hand-written cases.
 `make top-gds` the top, each stage into `build/` and again only when the content of one of its
 inputs changes. `TOP_ECO=0` passes the routed top to the final stage without the timing ECO, whose passes
 (`TOP_ECO_PASSES`, one by default) each repair on the extracted wires and route every signal net
-again from the guides (`TOP_ECO_ROUTE_PASSES` detailed-route passes, 13 by default),
+again from the guides (`TOP_ECO_ROUTE_PASSES` detailed-route passes, 16 by default),
 and `make top-place-picture` draws the placed top into `runs/`. `FLOW_THREADS` sets the
 OpenROAD thread count of the partition's stages (8 by default). `make signoff` builds both
 levels, runs the sign-off of each, then flat timing, the hand-off views, the scan shift through
