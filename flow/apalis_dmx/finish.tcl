@@ -1,11 +1,14 @@
 # Apalis-DMX top final database, DEF, extracted parasitics, reports and layout picture
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/slvt.tcl
 
 read_timing_views
 read_physical_views
 read_partition_views
-read_db $top_dir/eco.odb
+# the database after the Vt swaps, which may hold SLVT cells
+read_db $top_dir/vt.odb
+read_slvt_views
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

@@ -24,7 +24,7 @@ define top_stamp
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final top-gds top-check-floorplan top-place-picture \
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-vt top-final top-gds top-check-floorplan top-place-picture \
   pair-check-floorplan check-floorplan-cases early-apalis_dmx early-dmx_lane_pair signoff-top
 
 top-synth: $(TOP_DIR)/synth.v
@@ -34,6 +34,7 @@ top-scan: $(TOP_DIR)/scan.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
+top-vt: $(TOP_DIR)/vt.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 
@@ -106,9 +107,27 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha
 	  cp $(TOP_DIR)/eco_pass$$pass.odb $@; \
 	done
 
+# Vt swaps on the routed database
+# The ECO's last database is extracted in a session of its own, and the swap session moves cells on
+# setup misses to SLVT and cells on hold misses to RVT, which keeps every wire
+# (flow/apalis_dmx/vt_swap.tcl). TOP_VT_SWAP=0 passes the ECO's database on unchanged; the setting
+# is part of the stamp.
+TOP_VT_SWAP ?= 1
+$(TOP_DIR)/vt.sha: $(TOP_DIR)/eco.odb FORCE
+	@echo "TOP_VT_SWAP=$(TOP_VT_SWAP)" > $(TOP_DIR)/vt_setting.txt
+	$(call top_stamp,$(TOP_DIR)/eco.odb $(TOP_DIR)/vt_setting.txt $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \
+	  flow/apalis_dmx/vt_extract.tcl flow/apalis_dmx/vt_swap.tcl flow/apalis_dmx/slvt.tcl)
+
+$(TOP_DIR)/vt.odb: $(TOP_DIR)/vt.sha
+	$(call top_openroad,$(PARTITION_VIEWS)) flow/apalis_dmx/vt_extract.tcl > $(TOP_DIR)/vt_extract.log 2>&1 || (tail -20 $(TOP_DIR)/vt_extract.log; exit 1)
+	TOP_VT_SWAP=$(TOP_VT_SWAP) $(call top_openroad,$(PARTITION_VIEWS)) flow/apalis_dmx/vt_swap.tcl > $(TOP_DIR)/vt_swap.log 2>&1 || (tail -20 $(TOP_DIR)/vt_swap.log; exit 1)
+	@grep "^vt_swap:" $(TOP_DIR)/vt_swap.log
+	@test -s $@
+
 # final database, DEF, SPEF and layout picture
-$(TOP_DIR)/final.sha: $(TOP_DIR)/eco.odb FORCE
-	$(call top_stamp,$(TOP_DIR)/eco.odb $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) flow/apalis_dmx/finish.tcl)
+$(TOP_DIR)/final.sha: $(TOP_DIR)/vt.odb FORCE
+	$(call top_stamp,$(TOP_DIR)/vt.odb $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) flow/apalis_dmx/finish.tcl \
+	  flow/apalis_dmx/slvt.tcl)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha
 	@mkdir -p runs
@@ -119,8 +138,11 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha
 
 # GDS
 # The partitions come from their own GDS. The SRAM has no layout in the kit and stays an empty cell.
+# The top's cells add the SLVT flavour of the Vt swaps.
+TOP_SLVT_GDS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 TOP_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_DIR)/lef/fakeram_256x64.lef \
+  $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7_DIR)/lef/fakeram_256x64.lef \
   $(abspath $(PARTITION_DIR)/dmx_lane_pair.lef)
 
 # The partition's via cells are renamed first (flow/apalis_dmx/gds_vias.py says why).
@@ -133,7 +155,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sha
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_DIR)/klayout.lyt --reference-dir $(TOP_DIR) --lef-files $(TOP_LEFS)
 	GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=apalis_dmx -rd in_def=$(TOP_DIR)/final.def \
-	  -rd in_files="$(PAIR_GDS_CELLS) $(TOP_DIR)/dmx_lane_pair_vias.gds" -rd seal_file= -rd out_file=$@ \
+	  -rd in_files="$(PAIR_GDS_CELLS) $(TOP_SLVT_GDS) $(TOP_DIR)/dmx_lane_pair_vias.gds" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1
 	@grep "ERROR\|WARNING" $(TOP_DIR)/gds.log || true
 	@test -s $@

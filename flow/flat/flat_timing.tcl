@@ -11,7 +11,12 @@ set out_dir $::env(FLAT_OUT)
 file mkdir $out_dir
 
 # The platform's message suppressions are OpenROAD commands, so sta reads the libraries without them.
-foreach file [concat [corner_libraries $corner] $macro_libraries] {
+# The top's Vt swaps add SLVT cells (flow/apalis_dmx/vt_swap.tcl), so its combinational views come too.
+set slvt_tag $corner_tag($corner)
+set slvt_libraries [list $lib_dir/asap7sc7p5t_AO_SLVT_${slvt_tag}_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_SLVT_${slvt_tag}_nldm_220122.lib.gz $lib_dir/asap7sc7p5t_OA_SLVT_${slvt_tag}_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SIMPLE_SLVT_${slvt_tag}_nldm_211120.lib.gz]
+foreach file [concat [corner_libraries $corner] $slvt_libraries $macro_libraries] {
   read_liberty $file
 }
 read_verilog $pair_dir/final.v
