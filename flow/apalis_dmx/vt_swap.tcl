@@ -3,9 +3,9 @@
 # The last ECO pass routes every net again, and the setup and hold that its route leaves can only be
 # mended here without another route: a cell of one Vt flavour has the same outline and pins as its
 # twin of another, so a swap keeps every wire and only the GDS changes. Cells on setup paths
-# short of the margin go to SLVT, the faster flavour that the flow holds back elsewhere (the
-# specification caps it at 28% of cells); then any cell so swapped that lies on a path that now
-# misses hold goes back. Cells on hold misses go from LVT to RVT where their setup slack allows.
+# short of the margin, and the drivers of pins over the slew limit, go to SLVT, the faster flavour
+# that the flow holds back elsewhere (the specification caps it at 28% of cells); then any cell so
+# swapped that lies on a path that now misses hold goes back. Cells on hold misses go from LVT to RVT where their setup slack allows.
 # The session reads the extraction of the routed database (vt_extract.tcl, written in a session of
 # its own) and times on it throughout, since a swap keeps each net's wire. TOP_VT_SWAP=0 passes the
 # ECO's database on unchanged.
@@ -92,6 +92,55 @@ for {set round 1} {$round <= 8} {incr round} {
     }
   }
   puts "vt_swap: setup round $round, [llength $paths] paths under the margin, $swapped cells to SLVT: setup [ps [sta::worst_slack_cmd max]] ps, hold [ps [sta::worst_slack_cmd min]] ps"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# slew: the drivers of pins over the slew limit to SLVT, whose stronger drive shortens the edge
+proc slew_violators {file} {
+  utl::redirectFileBegin $file
+  report_check_types -max_slew -violators
+  utl::redirectFileEnd
+  set pins {}
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $handle
+  return [lsort -unique $pins]
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set swapped 0
+  set pins [slew_violators $reports/vt_swap_slew_$round.txt]
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [get_cells -quiet -of_objects $driver]
+      if {$inst eq "" || ![swappable $inst] || [string match *_SL [get_property $inst ref_name]]} {
+        continue
+      }
+      set cell [twin $inst SL]
+      if {$cell eq ""} {
+        continue
+      }
+      if {![dict exists $original $inst]} {
+        dict set original $inst [get_property $inst ref_name]
+      }
+      replace_cell $inst $cell
+      incr swapped
+    }
+  }
+  puts "vt_swap: slew round $round, [llength $pins] pins over the limit, $swapped drivers to SLVT: [sta::max_slew_violation_count] pins over after it"
   if {$swapped == 0} {
     break
   }

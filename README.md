@@ -137,8 +137,11 @@ scripts on their hand-written cases.
 `make top-gds` the top, each stage into `build/` and again only when the content of one of its
 inputs changes. `TOP_ECO=0` passes the routed top to the final stage without the timing ECO, whose passes
 (`TOP_ECO_PASSES`, one by default) each repair on the extracted wires and route every signal net
-again from the guides (`TOP_ECO_ROUTE_PASSES` detailed-route passes, 16 by default),
-and `make top-place-picture` draws the placed top into `runs/`. `FLOW_THREADS` sets the
+again from the guides (`TOP_ECO_ROUTE_PASSES` detailed-route passes, 16 by default).
+The stage after it (`make top-vt`) keeps every wire and swaps threshold-voltage flavours on the
+extracted ECO database: the cells of paths short of setup and the drivers of pins over the slew
+limit go to SLVT, and cells of hold misses to RVT where setup allows (`TOP_VT_SWAP=0` leaves it
+out). `make top-place-picture` draws the placed top into `runs/`. `FLOW_THREADS` sets the
 OpenROAD thread count of the partition's stages (8 by default). `make signoff` builds both
 levels, runs the sign-off of each, then flat timing, the hand-off views, the scan shift through
 the top's chains and `scripts/targets/run_all.sh`. `scripts/flat_timing.sh` times the assembled design in sta,
