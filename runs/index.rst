@@ -1037,6 +1037,33 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 
      - macro inputs hold +75.9 ps at SS and +18.2 ps at FF; scan shift passes
+   * - top-eco-6g
+     - top, trial on a copy of top-route-17 with the scan inputs' false path: the repair on the SPEF, then on a global-route estimate (not kept)
+     - repair; stopped in the second hold repair (GRT-0232)
+     - +0.5 (SPEF view), +9.2 (global-route estimate)
+     - 
+     - +15.0 (SPEF view), -83.6 (global-route estimate)
+     - 
+     - 
+     - 3,452 hold misses on the estimate; a route estimate ahead of the SPEF stops the repair (EST-0104)
+   * - top-eco-6m
+     - top, dry run of commit d62f27d's margins on a copy of top-route-17 (stopped at its detailed route)
+     - repair and legalization
+     - +22.3 (repair's view)
+     - 
+     - +15.0 (repair's view)
+     - 
+     - 
+     - 1,137 slew buffers at 20% (453 at 10%), 1,011 cells sized; 7,841 hold buffers at a 20 ps hold margin, so hold keeps 15 ps
+   * - top-vt-0
+     - top, vt_swap.tcl on top-eco-6's final database and SPEF (trial, not kept), and a --only timing sign-off of a copy with the worst path's 16 cells in SLVT
+     - Vt swaps
+     - +0.2 (flow, -45.0 before); sign-off +22.4 on the swapped endpoint
+     - 
+     - -1.9 (flow, -9.8 before)
+     - 
+     - 
+     - 834 cells to SLVT for setup, 196 drivers for slew (222 to 187 pins), 1 register to RVT
 
 Records
 -------
@@ -1066,7 +1093,7 @@ Records
   top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15, top-cts-13, top-route-13, top-route-14, top-eco-2,
   top-floorplan-3, top-place-16, top-cts-14, top-route-15, top-eco-3, top-eco-4, top-floorplan-4,
   top-place-17, top-cts-15, top-route-16, top-eco-5, top-floorplan-5, top-place-18, top-cts-16,
-  top-route-17, top-eco-6t, top-eco-6,
+  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0,
   top-groute-9, top-groute-9a, top-route-9).
 * ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1), and
   the M9 pairs for the kit's width rule (top-ir-2).
