@@ -1064,6 +1064,42 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 
      - 834 cells to SLVT for setup, 196 drivers for slew (222 to 187 pins), 1 register to RVT
+   * - top-place-19
+     - top, commits 898988b and a19a4b9 (scan inputs' false path, routability density held to 0.80), floorplan as top-floorplan-5, partition of pair-pdn-6
+     - global placement and placement
+     - -27.1
+     - -74.6
+     - 
+     - 
+     - 
+     - spine group at 0.76 (0.98 in top-place-18); 6 um bins peak at about 80%
+   * - top-cts-17
+     - top, from top-place-19
+     - scan and clock tree
+     - -37.8
+     - -493.7
+     - +9.7 (shift +10.0)
+     - 
+     - 
+     - 
+   * - top-route-18
+     - top, from top-cts-17, 13 detailed-route passes
+     - global route, repair and detailed route
+     - -53.4 after repair (-155.1 on the flow's extraction)
+     - -1,545.7
+     - +10.0; -17.0 extracted
+     - 0 (after 7 extra iterations)
+     - 130
+     - wire 1,220,643 um; 1,263 slew misses extracted; all markers at x 384 to 392 um, y 40 to 72 um
+   * - top-eco-7
+     - top, the ECO of commit d62f27d (40 ps setup margin, 20% slew margin, 16 passes) on top-route-18
+     - repair, detailed route of all 95,791 signal nets
+     - +16.4 (repair's view)
+     - 
+     - +15.0 (repair's view)
+     - 
+     - 474 after 14 of 16 passes
+     - 1,333 + 36 + 3,112 buffers, 1,316 resized, one clock buffer for 4 far registers
 
 Records
 -------
@@ -1093,7 +1129,7 @@ Records
   top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15, top-cts-13, top-route-13, top-route-14, top-eco-2,
   top-floorplan-3, top-place-16, top-cts-14, top-route-15, top-eco-3, top-eco-4, top-floorplan-4,
   top-place-17, top-cts-15, top-route-16, top-eco-5, top-floorplan-5, top-place-18, top-cts-16,
-  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0,
+  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0, top-place-19, top-cts-17, top-route-18, top-eco-7,
   top-groute-9, top-groute-9a, top-route-9).
 * ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1), and
   the M9 pairs for the kit's width rule (top-ir-2).

@@ -43,6 +43,16 @@ SS; the scan shift through all 24 chains of the final netlists passes with no ma
 (`runs/top_route.rst`, `runs/top_signoff.rst`). Every open item stands in `signoff/pending` and in
 the runs table.
 
+Since then (`runs/top_route.rst`, last section): the scan inputs' paths are false in func and mbist,
+proved structurally by `scripts/check_lockup_paths.sh`; global placement holds its routability
+density to 0.80; the ECO repairs with a 40 ps setup margin and 20% slew margin, gives far clock
+sinks a buffer of their own and routes in 16 passes; and a new stage (`top-vt`) swaps
+threshold-voltage flavours on the routed database, which on top-eco-6's database took setup from
+-45.0 to +0.2 ps with 834 SLVT cells, slew misses from 222 to 187 pins and hold from -9.8 to -1.9 ps
+(trial top-vt-0; a sign-off timing run agreed on the swapped path). The top built with these
+changes (top-route-18, top-eco-7) was still in its ECO's detailed route when these records were
+written; the figures above are top-signoff-8's.
+
 ![Routed top](runs/apalis_dmx_route.png)
 
 The routed top (run top-route-17 after its ECO pass, top-eco-6): the four partitions, the east
