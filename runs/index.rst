@@ -1098,8 +1098,17 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - +15.0 (repair's view)
      - 
-     - 474 after 14 of 16 passes
-     - 1,333 + 36 + 3,112 buffers, 1,316 resized, one clock buffer for 4 far registers
+     - 359 after 16 passes (3:16)
+     - 1,333 + 36 + 3,112 buffers, 1,316 resized, one clock buffer for 4 far registers; -107.1 ps, hold -28.9 ps and 205 slew pins on the rerouted wires
+   * - top-vt-1
+     - top, the Vt stage on top-eco-7 (second run, after the fix of the hold step's path objects), final and GDS
+     - Vt swaps, final, GDS
+     - +8.4 (flow's final report)
+     - 0
+     - -12.1 (13 endpoints, -101.1 in all)
+     - 
+     - 359
+     - 914 cells to SLVT, 47 to RVT; 167 slew pins; no sign-off run
 
 Records
 -------
@@ -1129,7 +1138,7 @@ Records
   top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15, top-cts-13, top-route-13, top-route-14, top-eco-2,
   top-floorplan-3, top-place-16, top-cts-14, top-route-15, top-eco-3, top-eco-4, top-floorplan-4,
   top-place-17, top-cts-15, top-route-16, top-eco-5, top-floorplan-5, top-place-18, top-cts-16,
-  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0, top-place-19, top-cts-17, top-route-18, top-eco-7,
+  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0, top-place-19, top-cts-17, top-route-18, top-eco-7, top-vt-1,
   top-groute-9, top-groute-9a, top-route-9).
 * ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1), and
   the M9 pairs for the kit's width rule (top-ir-2).

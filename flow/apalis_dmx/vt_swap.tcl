@@ -149,12 +149,14 @@ for {set round 1} {$round <= 2} {incr round} {
 # hold after the setup swaps: a swapped cell on a path that misses hold goes back
 set hold_paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
 set reverted 0
+set hold_cells {}
 foreach path $hold_paths {
-  foreach inst [path_cells $path] {
-    if {[dict exists $original $inst] && [string match *_SL [get_property $inst ref_name]]} {
-      replace_cell $inst [lindex [get_lib_cells */[dict get $original $inst]] 0]
-      incr reverted
-    }
+  lappend hold_cells {*}[path_cells $path]
+}
+foreach inst $hold_cells {
+  if {[dict exists $original $inst] && [string match *_SL [get_property $inst ref_name]]} {
+    replace_cell $inst [lindex [get_lib_cells */[dict get $original $inst]] 0]
+    incr reverted
   }
 }
 puts "vt_swap: $reverted SLVT cells back on hold misses: setup [ps [sta::worst_slack_cmd max]] ps, hold [ps [sta::worst_slack_cmd min]] ps"
@@ -189,6 +191,8 @@ for {set round 1} {$round <= 4} {incr round} {
   set hold_paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
   set kept 0
   set tried 0
+  # A swap invalidates the path objects, so the endpoints and cells are read first.
+  set misses {}
   foreach path $hold_paths {
     set endpoint [get_property $path endpoint]
     set capture [get_cells -quiet -of_objects $endpoint]
@@ -196,6 +200,10 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$capture ne "" && [swappable $capture 1]} {
       lappend candidates $capture
     }
+    lappend misses [list $endpoint $capture $candidates]
+  }
+  foreach miss $misses {
+    lassign $miss endpoint capture candidates
     foreach inst $candidates {
       set ref [get_property $inst ref_name]
       set cell [twin $inst R]

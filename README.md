@@ -50,8 +50,10 @@ sinks a buffer of their own and routes in 16 passes; and a new stage (`top-vt`) 
 threshold-voltage flavours on the routed database, which on top-eco-6's database took setup from
 -45.0 to +0.2 ps with 834 SLVT cells, slew misses from 222 to 187 pins and hold from -9.8 to -1.9 ps
 (trial top-vt-0; a sign-off timing run agreed on the swapped path). The top built with these
-changes (top-route-18, top-eco-7) was still in its ECO's detailed route when these records were
-written; the figures above are top-signoff-8's.
+changes (top-route-18, top-eco-7, top-vt-1) reaches setup +8.4 ps and hold -12.1 ps (13 endpoints)
+in the flow's final report, with 914 SLVT cells and 167 slew pins, but its ECO's margins cost the
+route 3:16 and left 359 markers (174 in top-eco-6), so the margins are to be taken back; it has
+no sign-off run, and the figures above are top-signoff-8's.
 
 ![Routed top](runs/apalis_dmx_route.png)
 
