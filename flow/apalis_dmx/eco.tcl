@@ -153,20 +153,20 @@ if {[info exists ::env(TOP_ECO)] && !$::env(TOP_ECO)} {
   set_dont_use $weak_buffers
   # Margins
   # A net that the repair makes or changes is timed with no wire until the route (EST-0027), so the
-  # repair reads its own moves as better than they route. In top-eco-6 it ended at -24.4 ps on the
-  # one scan_in path it could not mend and met every other endpoint (+0.5 ps with the scan inputs'
-  # false path), and after the route the logic paths read -45.0 ps in sign-off, 222 pins missed
-  # the slew limit at SS and one endpoint missed hold by 8.9 ps. A global-route estimate of the
-  # repaired netlist (trial top-eco-6g on top-route-17) read hold at -83.6 ps where the SPEF read
-  # +15.0 ps, and its repair overflowed the global route; a route estimate read ahead of the SPEF stops the
-  # repair (EST-0104). So the repair keeps the SPEF and asks for margins of about what the route
-  # took: 40 ps of setup and 20% of slew and capacitance. Hold keeps its 15 ps: at 20 ps the same
-  # trial put in 7,841 hold buffers where top-eco-6 had 3,438 (its setup repair had also sized up
-  # 486 cells).
+  # repair reads its own moves as better than they route. Margins of 40 ps of setup and 20% of
+  # slew and capacitance (top-eco-7 on top-route-18) put in 1,333 slew buffers and sized up 1,316
+  # cells, and the route that followed took 3:16 with 359 markers and read -107.1 ps anyway, against
+  # 1:04, 174 markers and -45.0 ps at sign-off for top-eco-6's 10% and no setup margin. The repair
+  # is therefore back at top-eco-6's margins, and setup on the rerouted wires is left to the Vt
+  # stage, whose swaps keep every wire (top-vt-0 took top-eco-6 from -45.0 to +0.2 ps). A
+  # global-route estimate in place of the SPEF (trial top-eco-6g) read hold at -83.6 ps where the
+  # SPEF read +15.0 ps, and its repair overflowed; an estimate read ahead of the SPEF stops the
+  # repair (EST-0104). Hold keeps its 15 ps: at 20 ps the same trial put in 7,841 hold buffers
+  # where top-eco-6 had 3,438.
   puts "eco: repair_design [clock format [clock seconds] -format %H:%M]"
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 10 -cap_margin 10
   puts "eco: setup repair [clock format [clock seconds] -format %H:%M]"
-  repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 40
+  repair_timing -setup -repair_tns 100 -max_passes 40
   unset_dont_use $weak_buffers
   puts "eco: hold repair [clock format [clock seconds] -format %H:%M]"
   repair_timing -hold -hold_margin 15

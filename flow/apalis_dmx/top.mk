@@ -24,7 +24,7 @@ define top_stamp
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-vt top-final top-gds top-check-floorplan top-place-picture \
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-fix top-vt top-final top-gds top-check-floorplan top-place-picture \
   pair-check-floorplan check-floorplan-cases early-apalis_dmx early-dmx_lane_pair signoff-top
 
 top-synth: $(TOP_DIR)/synth.v
@@ -34,6 +34,7 @@ top-scan: $(TOP_DIR)/scan.odb
 top-cts: $(TOP_DIR)/cts.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
+top-fix: $(TOP_DIR)/fix.odb
 top-vt: $(TOP_DIR)/vt.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
@@ -107,15 +108,30 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha
 	  cp $(TOP_DIR)/eco_pass$$pass.odb $@; \
 	done
 
+# route repair on the ECO's routed database
+# The detailed router runs again on the ECO's wires and works only where markers are left
+# (flow/apalis_dmx/fix.tcl). TOP_FIX_PASSES sets its passes; 0, the default until a trial has
+# shown what the passes gain, passes the ECO's database on unchanged. The setting is part of the
+# stamp.
+TOP_FIX_PASSES ?= 0
+$(TOP_DIR)/fix.sha: $(TOP_DIR)/eco.odb FORCE
+	@echo "TOP_FIX_PASSES=$(TOP_FIX_PASSES)" > $(TOP_DIR)/fix_setting.txt
+	$(call top_stamp,$(TOP_DIR)/eco.odb $(TOP_DIR)/fix_setting.txt $(PARTITION_VIEW_FILES) $(TOP_FLOW) flow/apalis_dmx/fix.tcl)
+
+$(TOP_DIR)/fix.odb: $(TOP_DIR)/fix.sha
+	TOP_FIX_PASSES=$(TOP_FIX_PASSES) $(call top_openroad,$(PARTITION_VIEWS)) flow/apalis_dmx/fix.tcl > $(TOP_DIR)/fix.log 2>&1 || (tail -20 $(TOP_DIR)/fix.log; exit 1)
+	@grep "^fix:" $(TOP_DIR)/fix.log
+	@test -s $@
+
 # Vt swaps on the routed database
-# The ECO's last database is extracted in a session of its own, and the swap session moves cells on
+# The route repair's database is extracted in a session of its own, and the swap session moves cells on
 # setup misses to SLVT and cells on hold misses to RVT, which keeps every wire
-# (flow/apalis_dmx/vt_swap.tcl). TOP_VT_SWAP=0 passes the ECO's database on unchanged; the setting
+# (flow/apalis_dmx/vt_swap.tcl). TOP_VT_SWAP=0 passes that database on unchanged; the setting
 # is part of the stamp.
 TOP_VT_SWAP ?= 1
-$(TOP_DIR)/vt.sha: $(TOP_DIR)/eco.odb FORCE
+$(TOP_DIR)/vt.sha: $(TOP_DIR)/fix.odb FORCE
 	@echo "TOP_VT_SWAP=$(TOP_VT_SWAP)" > $(TOP_DIR)/vt_setting.txt
-	$(call top_stamp,$(TOP_DIR)/eco.odb $(TOP_DIR)/vt_setting.txt $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \
+	$(call top_stamp,$(TOP_DIR)/fix.odb $(TOP_DIR)/vt_setting.txt $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \
 	  flow/apalis_dmx/vt_extract.tcl flow/apalis_dmx/vt_swap.tcl flow/apalis_dmx/slvt.tcl)
 
 $(TOP_DIR)/vt.odb: $(TOP_DIR)/vt.sha

@@ -8,7 +8,7 @@
 # swapped that lies on a path that now misses hold goes back. Cells on hold misses go from LVT to RVT where their setup slack allows.
 # The session reads the extraction of the routed database (vt_extract.tcl, written in a session of
 # its own) and times on it throughout, since a swap keeps each net's wire. TOP_VT_SWAP=0 passes the
-# ECO's database on unchanged.
+# route repair's database (fix.odb, the ECO's where that stage did not run) on unchanged.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/slvt.tcl
@@ -17,11 +17,11 @@ read_timing_views
 read_physical_views
 read_partition_views
 set reports $top_dir/reports
-read_db $top_dir/eco.odb
+read_db $top_dir/fix.odb
 read_slvt_views
 if {[info exists ::env(TOP_VT_SWAP)] && !$::env(TOP_VT_SWAP)} {
-  puts "vt_swap: not run (TOP_VT_SWAP=0), the ECO's database goes on unchanged"
-  file copy -force $top_dir/eco.odb $top_dir/vt.odb
+  puts "vt_swap: not run (TOP_VT_SWAP=0), the route repair's database goes on unchanged"
+  file copy -force $top_dir/fix.odb $top_dir/vt.odb
   exit 0
 }
 set ::clock_tree_built 1
@@ -32,7 +32,7 @@ read_spef $reports/vt_before.spef
 proc ps {value} {
   return [format %.1f [expr {1e12 * $value}]]
 }
-puts "vt_swap: reads eco.odb: setup [ps [sta::worst_slack_cmd max]] ps (tns [ps [sta::total_negative_slack_cmd max]]), hold [ps [sta::worst_slack_cmd min]] ps"
+puts "vt_swap: reads fix.odb: setup [ps [sta::worst_slack_cmd max]] ps (tns [ps [sta::total_negative_slack_cmd max]]), hold [ps [sta::worst_slack_cmd min]] ps"
 
 # cells that may swap
 # Standard cells on a path's data part only (a path's points hold no clock tree cell). Registers,
