@@ -715,3 +715,23 @@ outside sign-off still open are the utilization (59.3% against 53%) and the macr
 lead (28.8 ps against 45 ps at FF). A top sign-off run of ``levels`` alone (top-signoff-4c) now
 passes on this report, and its pending row is gone. The top of top-signoff-4 was assembled from
 pair-pdn-5, whose layout differs from pair-pdn-6 by the 13 detour buffers and their wires.
+
+Rebuilt from an empty build folder (pair-pdn-7, pair-signoff-9)
+---------------------------------------------------------------
+
+The build folder of the earlier runs was gone, so ``make abstract-pair views-early-pair gds-pair
+views-pair`` took the partition from synthesis to its views again, on main at commit 887a902 (no
+partition input has changed since pair-pdn-6) and on eight threads. The run took 2:14 and gave
+pair-pdn-6's figures line for line: 23,675 synthesized cells, the route stage's repair at -69.7 ps
+(TNS -297.4 ps) and -27.8 ps of hold, the ECO's five passes with no marker left, and the final
+stage at -0.3 ps of setup and +10.0 ps of hold on the flow's extraction, 59% utilization. The
+views' clock latency is 294.0, 237.6 and 204.7 ps at SS, TT and FF (the early views of the
+tree's database, which the top's placement read, give 222.0, 171.4 and 142.2 ps, so the top's tree
+is built only on the final views).
+
+pair-signoff-9 is the whole sign-off run of that build with ``--record`` (``-j 8``, 34 minutes,
+beside the top's tree stage on four threads)::
+
+    SIGNOFF PASS dmx_lane_pair: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with setup +3.3 ps, hold +14.1 ps, 77.141 mW and the other recorded figures of pair-signoff-8.

@@ -1109,6 +1109,42 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 359
      - 914 cells to SLVT, 47 to RVT; 167 slew pins; no sign-off run
+   * - pair-pdn-7
+     - partition, main at commit 887a902 (no partition input changed since pair-pdn-6), from an empty build folder, eight threads
+     - synthesis to GDS and views (2:14)
+     - -0.3 (flow)
+     - -0.3
+     - +10.0
+     - 
+     - 0
+     - pair-pdn-6's figures line for line; 59% utilization; view clock latency 294.0, 237.6 and 204.7 ps at SS, TT and FF
+   * - pair-signoff-9
+     - partition, the build of pair-pdn-7, with --record
+     - whole sign-off run (-j 8, 34 minutes), SIGNOFF PASS (27 checks)
+     - +3.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 77.141 mW; the recorded figures equal pair-signoff-8's
+   * - top-place-20
+     - top, main at commit 887a902 from an empty build folder, placement on the partition's early views
+     - floorplan, global placement, placement and scan
+     - -27.1
+     - -74.6
+     - 
+     - 
+     - 
+     - top-place-19's figures; 3,819 BUFx3 and 75 BUFx2 long-wire and slew buffers from the placement repair
+   * - top-cts-18
+     - top, from top-place-20, partition of pair-pdn-7
+     - clock tree and repair (1:34 on four threads)
+     - -37.8
+     - -493.6
+     - +9.7
+     - 
+     - 
+     - 5,305 hold buffers; spine registers 832.2 ps at SS, partition pins 444.3 to 484.9 ps
 
 Records
 -------
@@ -1121,7 +1157,7 @@ Records
   lane pins on the M5 supply straps.
 * ``dmx_lane_pair_signoff.rst``: the partition's whole sign-off runs (pair-signoff-1 and -2).
 * ``dmx_lane_pair_pdn.rst``: the partition's power grid, scan-enable tree, read-address repair and
-  ECO passes (pair-pdn, pair-pdn-2 to pair-pdn-6, pair-signoff-4 to pair-signoff-8).
+  ECO passes (pair-pdn, pair-pdn-2 to pair-pdn-7, pair-signoff-4 to pair-signoff-9).
 * ``top_place.rst``: the top's floorplan, placement, scan and clock-tree runs (top-floorplan-2,
   top-place-1 to 5, top-cts-1) and its route as far as it went.
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of
@@ -1138,7 +1174,7 @@ Records
   top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15, top-cts-13, top-route-13, top-route-14, top-eco-2,
   top-floorplan-3, top-place-16, top-cts-14, top-route-15, top-eco-3, top-eco-4, top-floorplan-4,
   top-place-17, top-cts-15, top-route-16, top-eco-5, top-floorplan-5, top-place-18, top-cts-16,
-  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0, top-place-19, top-cts-17, top-route-18, top-eco-7, top-vt-1,
+  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0, top-place-19, top-cts-17, top-route-18, top-eco-7, top-vt-1, top-place-20, top-cts-18, top-route-19,
   top-groute-9, top-groute-9a, top-route-9).
 * ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1), and
   the M9 pairs for the kit's width rule (top-ir-2).

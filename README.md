@@ -17,7 +17,7 @@ lanes' search logic in the north band and the spine-facing strip on the east edg
 **Status: the partition is signed off; the top is not.** The partition of run pair-pdn-6 (M5
 grid, scan-enable tree and a timing ECO in five passes, the last of which buffers detoured nets)
 is main's partition build, and its whole sign-off run ends SIGNOFF PASS with 27 checks
-(pair-signoff-8): setup +3.3 ps at SS and hold +14.1 ps at FF in every mode, no slew miss, IR drop
+(pair-signoff-8; rebuilt from an empty build folder as pair-pdn-7 and passed again as pair-signoff-9): setup +3.3 ps at SS and hold +14.1 ps at FF in every mode, no slew miss, IR drop
 0.17% and 0.19% against the partition's 0.3%. Two of its own targets stay open: the utilization
 (59.3% against 53%) and the macros' early clock, whose least lead at FF fell to 28.8 ps against
 45 ps when the ECO routed the macro trunk again; hold at the macro inputs is met
@@ -43,17 +43,20 @@ SS; the scan shift through all 24 chains of the final netlists passes with no ma
 (`runs/top_route.rst`, `runs/top_signoff.rst`). Every open item stands in `signoff/pending` and in
 the runs table.
 
-Since then (`runs/top_route.rst`, last section): the scan inputs' paths are false in func and mbist,
-proved structurally by `scripts/check_lockup_paths.sh`; global placement holds its routability
-density to 0.80; the ECO repairs with a 40 ps setup margin and 20% slew margin, gives far clock
-sinks a buffer of their own and routes in 16 passes; and a new stage (`top-vt`) swaps
-threshold-voltage flavours on the routed database, which on top-eco-6's database took setup from
--45.0 to +0.2 ps with 834 SLVT cells, slew misses from 222 to 187 pins and hold from -9.8 to -1.9 ps
-(trial top-vt-0; a sign-off timing run agreed on the swapped path). The top built with these
-changes (top-route-18, top-eco-7, top-vt-1) reaches setup +8.4 ps and hold -12.1 ps (13 endpoints)
-in the flow's final report, with 914 SLVT cells and 167 slew pins, but its ECO's margins cost the
-route 3:16 and left 359 markers (174 in top-eco-6), so the margins are to be taken back; it has
-no sign-off run, and the figures above are top-signoff-8's.
+Since then (`runs/top_route.rst`, last two sections): the scan inputs' paths are false in func and
+mbist, proved structurally by `scripts/check_lockup_paths.sh`; global placement holds its
+routability density to 0.80; the ECO gives far clock sinks a buffer of their own and routes in 16
+passes; and a new stage (`top-vt`) swaps threshold-voltage flavours on the routed database, which
+on top-eco-6's database took setup from -45.0 to +0.2 ps with 834 SLVT cells, slew misses from 222
+to 187 pins and hold from -9.8 to -1.9 ps (trial top-vt-0; a sign-off timing run agreed on the
+swapped path). ECO margins of 40 ps and 20% (top-eco-7) cost the route 3:16 and 359 markers and
+read -107.1 ps on the rerouted wires anyway, so the ECO is back at top-eco-6's margins and leaves
+setup to the Vt stage. The whole design was then built again from an empty build folder: the
+partition reproduced pair-pdn-6 and passed sign-off again (pair-signoff-9), and the top reached
+its route stage (top-route-19, -46.9 ps after the global-route repair); its ECO, the Vt stage and
+a sign-off run are still to come, and the figures above are top-signoff-8's. The route markers of
+the last runs follow signal-pin density (17 to 19 pins per um2 in the GMP decoder's multiplexer
+clusters and under the ODU pins, against a mean of 9.8), which the placement does not hold.
 
 ![Routed top](runs/apalis_dmx_route.png)
 
@@ -150,8 +153,12 @@ scripts on their hand-written cases.
 inputs changes. `TOP_ECO=0` passes the routed top to the final stage without the timing ECO, whose passes
 (`TOP_ECO_PASSES`, one by default) each repair on the extracted wires and route every signal net
 again from the guides (`TOP_ECO_ROUTE_PASSES` detailed-route passes, 16 by default).
+`make top-fix` runs the detailed router again on the ECO's routed database, which keeps the clean
+nets and works where markers are left, for `TOP_FIX_PASSES` passes; it keeps the result only if it
+has fewer markers. Its default is 0, which passes the ECO's database on unchanged, until a trial
+shows what the passes gain (`runs/top_route.rst`, last section).
 The stage after it (`make top-vt`) keeps every wire and swaps threshold-voltage flavours on the
-extracted ECO database: the cells of paths short of setup and the drivers of pins over the slew
+extracted database: the cells of paths short of setup and the drivers of pins over the slew
 limit go to SLVT, and cells of hold misses to RVT where setup allows (`TOP_VT_SWAP=0` leaves it
 out). `make top-place-picture` draws the placed top into `runs/`. `FLOW_THREADS` sets the
 OpenROAD thread count of the partition's stages (8 by default). `make signoff` builds both
