@@ -1145,6 +1145,15 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 
      - 5,305 hold buffers; spine registers 832.2 ps at SS, partition pins 444.3 to 484.9 ps
+   * - top-route-19
+     - top, from top-cts-18, 14 threads
+     - global route, repair; detailed route stopped after three passes at the landing
+     - -46.9 after repair (-76.4 at global route)
+     - -1,275.6 (after the repair)
+     - +10.0
+     - 0
+     - 
+     - markers per pass 68,850, 27,988, 26,973; the first pass took 27 minutes (host steal about 15%)
 
 Records
 -------
