@@ -614,7 +614,9 @@ access is listed in the interface specification.
 
 ``hresetn`` alone returns the front end to idle and drops ``req``. The core domain keeps running,
 and traffic, registers and a running march are not affected. An access in flight is performed in
-the core exactly once or not at all, depending on whether ``req`` had been raised. After release the
+the core exactly once or not at all, depending on whether ``req`` had been raised. The held
+address, write flag and write data take no reset, so a core that has seen ``req`` copies them
+unchanged. After release the
 front end's ``ack`` synchronizer reads 1 until it has seen ``ack`` low, so no new ``req`` is raised
 while the core still holds ``ack`` from the abandoned access. No access is performed twice.
 
@@ -1027,7 +1029,9 @@ project's SRAM model, which can stick one bit of one macro.
        must be marked at least 16 times with 0 < Cm < P. Prints ``FIGURE lane_bits_per_cycle``, which must be at least 128. The read latency is
        measured apart from the testbench by ``scripts/targets/read_latency.py``.
    * - ``skew_limit``
-     - 400 ns of skew, then skew past the buffer, with the alarm and restart
+     - 400 ns of skew, then skew past the buffer, with the alarm and restart. In IDLE, a
+       duplicate IID with 600 words of spread must read ``ALARM`` 0x03, and the duplicate alone
+       0x02.
    * - ``mfas_wrap``
      - skew that straddles the MFAS wrap from 255 to 0, with a slot map that gives one tributary
        136 slots and several tributaries one slot each
@@ -1049,7 +1053,10 @@ project's SRAM model, which can stick one bit of one macro.
        an access in the first cycle after it
    * - ``ahb_reset``
      - ``hresetn`` alone during accesses, at its minimum length, and an access in the first cycle
-       after it
+       after it. A write cut with ``hresetn`` low from the first, second or third rising edge of
+       its data phase, started on each of the eight ``hclk`` edges of the 16 ns beat of the two
+       clocks, must read back the old value for the first edge and the new value for the others,
+       30 ns and 200 ns after the release.
    * - ``both_resets``
      - both resets together from a random state, at their minimum lengths, and an access in the
        first cycle after them

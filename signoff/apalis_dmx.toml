@@ -105,7 +105,7 @@ reason = "the synchronized core reset also clears the core-ready flag at once, a
 [[crossing]]
 scheme = "qualified"
 from = ["*access_write_reg", "*access_addr*", "*access_wdata*"]
-reason = "address and write data are held in hclk registers from before the request rises until the acknowledge is seen, and the core reads them only in the cycle after its request synchronizer"
+reason = "address, write flag and write data are held in hclk registers without reset, loaded only in the IDLE and DATA states, the last load at the hclk edge at which the request rises, so they are stable from then until the acknowledge is seen or, when hresetn cuts the access, until the first transfer after the reset (at least three hclk cycles, 6 ns, after the request rises); the core copies them at the third clk edge after the request rises, within 2.9 ns"
 
 [[crossing]]
 scheme = "other"

@@ -143,6 +143,13 @@ module apalis_dmx_tb;
     end
   end
 
+  // Rising hclk edges, which place an access in the 16 ns beat of the two clocks
+  longint hclk_count;
+
+  always @(posedge hclk) begin
+    hclk_count <= hclk_count + 1;
+  end
+
   always @(posedge clk) begin
     core_cycle <= core_cycle + 1;
     if (core_cycle >= watchdog_cycles) begin
@@ -676,9 +683,12 @@ module apalis_dmx_tb;
     check_pair_coverage(PAIR_MARKS, "workload");
   endtask
 
-  // skew_limit: 425 words of skew run clean; past the buffer the deskew alarms and restarts
+  // skew_limit: 425 words of skew run clean; past the buffer the deskew alarms and restarts, and
+  // IDLE raises the skew and IID alarms together
   task automatic run_skew_limit();
-    int lagging;
+    int     lagging;
+    int     iid_lane;
+    longint frame;
     bring_up(1'b0);
     start_traffic();
     wait_synced_for(2000);
@@ -704,12 +714,36 @@ module apalis_dmx_tb;
     core_cycles(50);
     check_alarm(5'h01, 5'h1F, "spread still past the buffer in IDLE");
 
-    // Leading lanes stall, the spread comes back within the buffer and the deskew starts again
+    // Both IDLE alarms at once: input lane 2 sends its pair neighbour's IID for one frame while
+    // the lagging lane falls 600 words behind the leading ones
+    u_source.stall[lagging] = 95;
+    core_cycles(100);
+    iid_lane = 2;
+    frame = lane_frame(iid_lane) + 1;
+    add_iid_fault(iid_lane, frame, frame, 8'(lane_iid(iid_lane ^ 1)));
+    while (next_position[iid_lane] < frame * FRAME_WORDS + 60) @(posedge clk);
+    reg_write(ALARM, 32'h3);
+    core_cycles(2000);
+    check_alarm(5'h03, 5'h1F, "duplicate IID with 600 words of spread in IDLE");
+    reg_expect(IID_LO, 32'hFF << (8 * iid_lane), 32'(lane_iid(iid_lane ^ 1)) << (8 * iid_lane),
+               "IID_LO with the duplicate");
+    reg_expect(STATUS, 32'h1_FFFF, 32'h0_FFFF, "lanes locked, deskew in IDLE");
+
+    // Leading lanes stall and the spread comes back within the buffer, which leaves the IID alarm
     for (int lane = 0; lane < 8; lane++) begin
-      if (lane != lagging) u_source.stall[lane] = 100;
+      if (lane != lagging) u_source.stall[lane] = 195;
     end
     core_cycles(300);
-    reg_write(ALARM, 32'h1);
+    reg_write(ALARM, 32'h3);
+    core_cycles(50);
+    check_alarm(5'h02, 5'h1F, "duplicate IID alone in IDLE");
+    if (next_position[iid_lane] >= (frame + 1) * FRAME_WORDS) begin
+      tb_error("duplicate IID over before the IID alarm was read");
+    end
+
+    // The IID comes back and the deskew starts again
+    while (next_position[iid_lane] < (frame + 1) * FRAME_WORDS + 200) @(posedge clk);
+    reg_write(ALARM, 32'h2);
     wait_synced_for(1500);
     if (restarts_allowed != 0) begin
       tb_error("no restart after the skew came back within the buffer");
@@ -1061,13 +1095,14 @@ module apalis_dmx_tb;
     check_running("core_reset after the resets");
   endtask
 
-  // An access with hresetn falling after the given number of hclk cycles
+  // An access with hresetn falling after the given number of hclk cycles. Low at the edge that
+  // ends the first data-phase cycle, hresetn keeps req from rising, so the write is not performed.
+  // Later it may find req still low, because the handshake can be busy with the access before.
   task automatic access_with_ahb_reset(input int delay_cycles, input int slot, input logic [5:0] value,
                                        output logic may_be_written);
     logic [31:0] data;
     int          response;
     int          waits;
-    may_be_written = 1'b0;
     fork
       ahb_transfer(1'b1, SLOT_MAP + 12'(4 * slot), 32'(value), 3'b010, data, response, waits);
       begin
@@ -1078,13 +1113,69 @@ module apalis_dmx_tb;
     if (response == HANG) begin
       tb_error("access did not end at hresetn");
     end
-    may_be_written = delay_cycles > 0;
+    may_be_written = delay_cycles > 1;
+  endtask
+
+  // A write that starts with the handshake idle, its address phase ending on an hclk edge that is
+  // phase + 1 modulo 8, and hresetn low from data-phase edge low_edge. Edge 1 ends the first
+  // data-phase cycle, where req rises, so from edge 2 on the write must be performed exactly once.
+  task automatic write_cut_by_ahb_reset(input int low_edge, input int phase, input int slot,
+                                        input logic [5:0] value, inout logic [5:0] held,
+                                        output realtime clk_delay);
+    logic [31:0] data;
+    int          response;
+    int          waits;
+    realtime     req_time;
+    realtime     release_time;
+
+    // Four idle cycles let the previous ack fall, so that req rises at data-phase edge 1
+    hclk_cycles(4);
+    while (hclk_count % 8 != longint'(phase)) begin
+      @(negedge hclk);
+    end
+
+    fork
+      ahb_transfer(1'b1, SLOT_MAP + 12'(4 * slot), 32'(value), 3'b010, data, response, waits);
+      begin
+        hclk_cycles(low_edge);
+        pulse_hresetn(2);
+      end
+      begin
+        repeat (2) @(posedge hclk);
+        req_time = $realtime;
+        @(posedge clk);
+        clk_delay = $realtime - req_time;
+      end
+    join
+    release_time = $realtime;
+    if (response != ABANDONED) begin
+      tb_error($sformatf("write with hresetn low from data-phase edge %0d: response %0d, expected it abandoned",
+                         low_edge, response));
+    end
+    if (low_edge >= 2) begin
+      held = value;
+    end
+
+    // Read back twice after the release
+    #30.0;
+    reg_read(SLOT_MAP + 12'(4 * slot), data);
+    if (data != 32'(held)) begin
+      tb_error($sformatf("hresetn low from data-phase edge %0d, clk edge %0.3f ns after req: SLOT_MAP[%0d] reads %h 30 ns after the release, expected %h",
+                         low_edge, clk_delay, slot, data, 32'(held)));
+    end
+    #(release_time + 200.0 - $realtime);
+    reg_read(SLOT_MAP + 12'(4 * slot), data);
+    if (data != 32'(held)) begin
+      tb_error($sformatf("hresetn low from data-phase edge %0d, clk edge %0.3f ns after req: SLOT_MAP[%0d] reads %h 200 ns after the release, expected %h",
+                         low_edge, clk_delay, slot, data, 32'(held)));
+    end
   endtask
 
   // ahb_reset: hresetn alone in each cycle of an access; the core and traffic carry on
   task automatic run_ahb_reset();
     logic [31:0] data;
     logic        may_be_written;
+    logic [5:0]  held;
     int          response;
     int          waits;
     bring_up(1'b0);
@@ -1113,8 +1204,21 @@ module apalis_dmx_tb;
         tb_error($sformatf("abandoned write to SLOT_MAP[%0d]: reads %h", slot, data));
       end
       if (data[5:0] == new_value && !may_be_written) begin
-        tb_error("write abandoned in its address phase was performed");
+        tb_error($sformatf("write with hresetn low %0d hclk cycles into the access was performed before req rose",
+                           delay));
       end
+    end
+
+    // hresetn at the edge where req rises and at the two edges after it, in each of the eight
+    // phases of clk against hclk. At the nominal periods eight hclk cycles take 17 clk cycles, so
+    // each edge of that beat meets the clk edges an eighth of a clk period later than the one before.
+    held = 6'd0;
+    for (int phase = 0; phase < 8; phase++) begin
+      realtime clk_delay;
+      for (int low_edge = 1; low_edge <= 3; low_edge++) begin
+        write_cut_by_ahb_reset(low_edge, phase, 154, 6'(3 * phase + low_edge), held, clk_delay);
+      end
+      $display("ahb_reset: phase %0d, first clk edge %0.3f ns after req rises", phase, clk_delay);
     end
 
     // A transfer driven while hresetn is low is not taken
@@ -1385,6 +1489,7 @@ module apalis_dmx_tb;
     previous_hresp = 1'b0;
     previous_hreadyout = 1'b1;
     hresetn_low_edges = 0;
+    hclk_count = 0;
     core_cycle = 0;
     barrier_cycle = 0;
     restarts_allowed = 0;
@@ -1417,13 +1522,13 @@ module apalis_dmx_tb;
     end
     case (test_name)
       "workload":    watchdog_cycles = 30000;
-      "skew_limit":  watchdog_cycles = 25000;
+      "skew_limit":  watchdog_cycles = 40000;
       "mfas_wrap":   watchdog_cycles = 30000;
       "gaps":        watchdog_cycles = 35000;
       "relock":      watchdog_cycles = 200000;
       "otuc_gmp":    watchdog_cycles = 90000;
       "core_reset":  watchdog_cycles = 45000;
-      "ahb_reset":   watchdog_cycles = 25000;
+      "ahb_reset":   watchdog_cycles = 35000;
       "both_resets": watchdog_cycles = 45000;
       "mbist":       watchdog_cycles = 60000;
       "restarts":    watchdog_cycles = 300000;

@@ -67,7 +67,8 @@ module dmx_ahb_regs (
   typedef enum logic [1:0] {IDLE, DATA, WAIT, ERROR} state_t;
 
   // The held access keeps the access_ names, which the crossing list of the sign-off
-  // configuration matches.
+  // configuration matches. Its registers have no reset and are loaded only in IDLE and DATA, so
+  // they hold from before req rises until the core has copied them, whatever hresetn does.
   state_t      state;
   logic        transfer;
   logic        size_ok;
@@ -86,9 +87,6 @@ module dmx_ahb_regs (
       hresp        <= 1'b0;
       hrdata       <= '0;
       request      <= 1'b0;
-      access_write <= 1'b0;
-      access_addr  <= '0;
-      access_wdata <= '0;
     end else begin
       case (state)
         IDLE: begin

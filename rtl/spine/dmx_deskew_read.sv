@@ -246,10 +246,9 @@ module dmx_deskew_read (
             read_pos  <= wr_pos[21*lead_lane +: 21];
             read_word <= wr_word[13*lead_lane +: 13];
             run_iid   <= lane_iid;
-          end else if (!stop && all_locked && !iid_ok) begin
-            alarm_iid <= 1'b1;
-          end else if (!stop && all_locked && iid_ok) begin
-            alarm_skew <= 1'b1;
+          end else begin
+            alarm_iid  <= !stop && all_locked && !iid_ok;
+            alarm_skew <= !stop && all_locked && (far_any || !spread_ok);
           end
         end
       end else if (bist_active) begin
