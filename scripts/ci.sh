@@ -81,6 +81,22 @@ record gmp_compare $?
 ! tests/gmp_compare/run.sh --out "$out/gmp_compare_bad" --seeds 1 --break >"$out/gmp_compare_bad.log" 2>&1
 record gmp_compare_bad $?
 
+# Flat timing and hand-off verdicts on hand-written summaries: met passes, negative slack fails
+scripts/flat_timing.sh --judge tests/cases/flat_met >"$out/flat_judge.log" 2>&1
+record flat_judge $?
+! scripts/flat_timing.sh --judge tests/cases/flat_negative >"$out/flat_judge_bad.log" 2>&1 &&
+  grep -q "func slow FAIL (max slack -68.8 ps)" "$out/flat_judge_bad.log" &&
+  grep -q "shift fast FAIL (min slack -8.9 ps)" "$out/flat_judge_bad.log"
+record flat_judge_bad $?
+python3 scripts/handoff_views.py tests/cases/nested_drc_pair.lef constraints/dmx_lane_pair/dmx_lane_pair.sdc \
+  tests/cases/flat_met "$out/handoff_met" >"$out/handoff.log" 2>&1
+record handoff $?
+! python3 scripts/handoff_views.py tests/cases/nested_drc_pair.lef constraints/dmx_lane_pair/dmx_lane_pair.sdc \
+  tests/cases/flat_negative "$out/handoff_negative" >"$out/handoff_bad.log" 2>&1 &&
+  grep -q "budget missed: spine_inputs setup -513.4 ps" "$out/handoff_bad.log" &&
+  grep -q "budget missed: lane_inputs hold -127.7 ps" "$out/handoff_bad.log"
+record handoff_bad $?
+
 # The target scripts on their hand-written good and bad inputs
 bash scripts/targets/check_bad_inputs.sh >"$out/targets_cases.log" 2>&1
 record targets_cases $?

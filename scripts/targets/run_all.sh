@@ -2,8 +2,9 @@
 # The specification's targets that sign-off does not measure, one line each
 #
 # Usage: scripts/targets/run_all.sh [OUT]   (default build/targets)
-# The inputs are the final databases unless PARTITION_DB, PARTITION_SPEF or TOP_DB name others, and
-# the sign-off reports in build/signoff unless PARTITION_REPORT or TOP_REPORT do.
+# The inputs are the final databases unless PARTITION_DB, PARTITION_SPEF or TOP_DB name others,
+# the sign-off reports in build/signoff unless PARTITION_REPORT or TOP_REPORT do, and the flat
+# timing summaries in build/flat unless FLAT_DIR does.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -42,6 +43,16 @@ run nested_macro_drc scripts/targets/nested_macro_drc.py --rule M4.W.3 \
   --violations build/signoff/apalis_dmx/drc/violations.txt --top build/apalis_dmx/final.def \
   --partition build/dmx_lane_pair/final.def --partition-lef build/dmx_lane_pair/dmx_lane_pair.lef \
   --sram-lef "${FLOW_HOME:-}/platforms/asap7/lef/fakeram_256x64.lef" --out "$out/nested_macro_drc"
+
+# flat timing, judged on the summaries that scripts/flat_timing.sh wrote
+flat_dir=${FLAT_DIR:-build/flat}
+if bash scripts/flat_timing.sh --judge "$flat_dir" >"$out/flat_timing.log" 2>&1; then
+  echo "TARGET flat_timing slack>=0 slack>=0 PASS"
+else
+  echo "TARGET flat_timing $(grep -c FAIL "$out/flat_timing.log")_misses slack>=0 FAIL"
+  grep FAIL "$out/flat_timing.log"
+  status=1
+fi
 
 echo "details in $out/*.log"
 exit $status

@@ -73,6 +73,8 @@ model and are estimates.
 |---|---|---|---|
 | core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | met in every mode: setup +3.3 ps at SS, hold +14.1 ps at FF, no slew miss (sign-off, SIGNOFF PASS) | pair-pdn-6, pair-signoff-8 |
 | core clock, top | as above | top of top-route-17 after one ECO pass (sign-off): setup -94.6 ps in func and mbist at SS (152 endpoints, led by `scan_in[3]` and `scan_in[2]` into spine SI pins; worst logic path -45.0 ps), -1.4 ps at TT, hold -8.9 ps at one endpoint (-6.8 ps at FF); flat -68.8 ps and -8.9 ps at SS. top-signoff-7 read -102.5 ps over 232 endpoints and -28.8 ps. Estimates before: -1.6 ps placed, -31.4 ps after the tree, -68.9 ps after the global-route repair, -75.8 ps at the routed top's extraction, -24.4 ps after the ECO's repair on those wires, -92.4 ps in the flow's final report | top-signoff-8, flat-7, top-place-18, top-cts-16, top-route-17, top-eco-6 |
+| flat timing | no negative setup or hold slack in any mode and corner across both levels (`scripts/flat_timing.sh`) | open: setup -68.8 ps at SS in func and mbist, hold -8.9 ps at SS and -6.8 ps at FF | flat-7 |
+| partition port budgets | one set that holds in all four placements, reworked from flat timing with extracted parasitics | open: the first-cut budgets (lane inputs 400 ps, spine inputs 50% and spine outputs 75% of the period) were not reworked; the hand-off file, written from flat-2, reads -513.4 ps setup on the spine inputs (u_pair_2, shift) and -22.2 ps hold on the spine outputs (`scripts/handoff_views.py`) | flat-2, flat-3 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
@@ -145,8 +147,9 @@ endpoints, constraints that match nothing, macro legality, supply connections), 
 top, runs `signoff run --early` on both levels, holds the placed partition to the floorplan
 targets with `scripts/check_floorplan.py` (which must also fail on the bad floorplans in
 `tests/cases/`), runs the four-state check with and without a reset, compares the GMP decoder with its frozen
-version (`tests/gmp_compare/run.sh`, which must also fail on a broken copy), and runs the target
-scripts on their hand-written cases.
+version (`tests/gmp_compare/run.sh`, which must also fail on a broken copy), runs the verdicts of
+flat timing and of the hand-off views on hand-written summaries (one met, one with negative slack,
+which must fail), and runs the target scripts on their hand-written cases.
 
 `make final-pair gds-pair views-pair` builds the partition to GDS and timing views, and
 `make top-gds` the top, each stage into `build/` and again only when the content of one of its
@@ -163,7 +166,9 @@ limit go to SLVT, and cells of hold misses to RVT where setup allows (`TOP_VT_SW
 out). `make top-place-picture` draws the placed top into `runs/`. `FLOW_THREADS` sets the
 OpenROAD thread count of the partition's stages (8 by default). `make signoff` builds both
 levels, runs the sign-off of each, then flat timing, the hand-off views, the scan shift through
-the top's chains and `scripts/targets/run_all.sh`. `scripts/flat_timing.sh` times the assembled design in sta,
+the top's chains and `scripts/targets/run_all.sh`, and fails at the end if any of them failed.
+`scripts/flat_timing.sh` times the assembled design in sta and fails on negative setup or hold
+slack in any mode and corner (`--judge DIR` judges summaries already written),
 `scripts/handoff_views.py build/dmx_lane_pair/dmx_lane_pair.lef constraints/dmx_lane_pair/dmx_lane_pair.sdc build/flat handoff`
-writes the hand-off views from it, and
+writes the hand-off views from it and fails on a budget group with negative slack, and
 `scripts/scan_shift.py` shifts through the chains of a netlist.
