@@ -141,8 +141,9 @@ Top ports
      - shift
      - scan chain outputs, held low while ``scan_mode`` is 0
 
-While ``rst_n`` is asserted, and until the core leaves reset, the lane inputs are ignored and
-``odu_valid``, ``odu_trib`` and ``odu_is_data`` are 0. Whenever ``odu_valid`` is low, the other
+While ``rst_n`` is asserted, and until the core leaves reset, the lane inputs are ignored, and
+from the second ``clk`` edge after ``rst_n`` falls until the core leaves reset ``odu_valid``,
+``odu_trib`` and ``odu_is_data`` are 0. Whenever ``odu_valid`` is low, the other
 ``odu_`` outputs carry no meaning. The marks of a valid
 block follow the block marking rules of the specification.
 
@@ -193,7 +194,7 @@ cycles for the previous ``ack`` to fall. No transfer that ends OKAY has more tha
 An ERROR response takes two cycles. In the first ``hreadyout`` is low and ``hresp`` high, and in
 the second both are high. A transfer whose address phase falls in the second cycle is taken normally.
 ``hrdata`` carries no meaning outside the last cycle of a read that ends OKAY. It is 0 after
-``hresetn``.
+``hresetn`` until a transfer ends OKAY.
 
 Registers
 =========
@@ -376,7 +377,8 @@ Every other address in 0x000 to 0xFFF is unmapped.
      - the active Cm is valid
 
 An ``ALARM`` bit is set by its event and cleared by writing 1 to it. Writing 0 leaves it as it
-is. The events are listed with the deskew read control, OTUC framing and GMP decoding in the
+is. A bit whose condition lasts is set again while it holds, so a write of 1 does not clear it
+then. The events are listed with the deskew read control, OTUC framing and GMP decoding in the
 specification. ``STATUS[17]`` and ``TRIB_CM`` read 0 while the deskew is in IDLE, because leaving
 RUN clears the OTUC state and all Cm.
 
@@ -491,6 +493,9 @@ resets are tested at exactly those lengths.
      - OKAY, with valid read data
    * - ``req`` low, ``ack`` not yet fallen
      - no access is in flight. The next access gets ERROR once the flag is seen.
+
+The reset reaches the register block at the second ``clk`` edge after ``rst_n`` falls, so an
+access that the core performs at the first edge counts as performed.
 
 In every case the access ends, and the core then holds its reset state, so a write performed just
 before the reset is undone. A read that ends OKAY returns the value before the reset. No access is

@@ -201,6 +201,7 @@ the tributary mapped at slot 20j + f, if that slot is valid::
    Cm = {JC1, JC2, JC3}[23:6]            (18 bits)
    check passes when {JC4, JC5, JC6} == ~{JC1, JC2, JC3}
 
+The JC bytes of an invalid slot are ignored and set no alarm.
 A Cm is accepted when its check passes and Cm <= P_t. It becomes
 the next Cm of t, and at the next period start the next Cm becomes the active Cm. If a tributary has
 several slots, every slot's Cm is taken and the last one read in the period wins (OMFI order, then
@@ -239,10 +240,11 @@ Frame lock (``dmx_frame_lock``)
 
 The lane starts hunting. A match at offset o makes that word a candidate word 0. When the pattern
 is found again at the same offset exactly 5140 valid words later, the lane goes in-frame, and the
-frame that starts there is its first in-frame frame. If it is not found there, the lane hunts
-again. In-frame, the pattern is checked only at word 0 of each frame at the locked offset. After 5
-consecutive misses the lane goes out of frame and hunts again. A match at any other place while
-in-frame is ignored. The word counter and all checks count valid words only.
+frame that starts there is its first in-frame frame. Other matches before that word are ignored. If
+it is not found there, the lane hunts again. In-frame, the pattern is checked only at word 0 of each
+frame at the locked offset. After 5 consecutive misses the lane goes out of frame and hunts again. A
+match at any other place while in-frame is ignored. The word counter and all checks count valid
+words only.
 
 Multiframe lock and IID (``dmx_mf_lock``)
 -----------------------------------------
@@ -251,7 +253,8 @@ MFAS is read from word 10 of every in-frame frame. The lane goes into multiframe
 consecutive frames carry consecutive MFAS values (mod 256). The lane's own MFAS counter is loaded
 then and counts one per frame. A received MFAS that differs from the counter is a miss but does
 not change the counter. After 5 consecutive misses, or at once when frame lock is lost, the lane
-leaves multiframe lock. The IID is taken when multiframe lock is gained and refreshed from every
+leaves multiframe lock. The frame of the fifth miss counts as the first of the two frames of the
+relock. The IID is taken when multiframe lock is gained and refreshed from every
 frame after that.
 
 Aligner (``dmx_aligner``)
@@ -362,11 +365,16 @@ The control restarts, that is goes back to IDLE, on any of these events.
    * - a march starts
      - none
 
+When a read and the skew event fall in the same decision, the restart wins, so a start at a spread
+of 480 words restarts with ALARM bit 0 before its first read.
+
 In IDLE, with the deskew enabled, no march running and all eight lanes in multiframe lock, the
 control sets ALARM bit 1 when the IIDs
 are not distinct or one is 8 or more, and ALARM bit 0 when the spread is more than 480 words. A
 skew that is too large for the buffer therefore raises the alarm whether it appears before or
-after the start. When the control leaves RUN, ``odu_valid`` falls within two cycles and the rows
+after the start. A ``CTRL`` write that restarts or disables the deskew, or a BIST start, takes the
+control out of RUN within three ``clk`` cycles after the core performs it. When the control leaves
+RUN, ``odu_valid`` falls within two cycles and the rows
 still in the read pipeline are dropped, so the last row can end after its word 0. Every block that
 does leave is correct. No row is issued from the restart until the next start.
 
@@ -422,18 +430,19 @@ OTUC framing (``dmx_otuc_frame``)
 
 Each logical lane has an OTUC framer that sees only the FlexO payload blocks of its lane, in order.
 It hunts for the OTUC FAS at bits [127:80] of any payload block, goes into lock when the FAS is seen
-again exactly 956 blocks later, and loses lock after 5 consecutive frames with the FAS missing at
-its expected block. At lock it takes OMFI from the frame whose FAS confirmed the lock and then
-counts it modulo 20 per frame. The OTUC state is cleared when the read control leaves RUN and
-stays clear in IDLE.
+again exactly 956 blocks later (other matches before that block are ignored), and loses lock after 5
+consecutive frames with the FAS missing at its expected block. At lock it takes OMFI from the frame
+whose FAS confirmed the lock and then counts it modulo 20 per frame. The OTUC state is cleared when
+the read control leaves RUN and stays clear in IDLE.
 
 The eight framers are aligned when all are locked at the same block count and OMFI. Marking of the
 blocks starts with the OTUC frame that follows the frame in which the last of the eight framers
-locked, provided all eight are aligned. It stops at the start of the OTUC frame that follows the
-frame whose missing FAS made a framer lose lock. A framer decides at block 0 of a frame, and the
-side pipeline runs a few blocks ahead of the data, so the changes take effect one frame later.
-When all eight are locked but not aligned, the spine sets ALARM bit 3 and marks every block as not
-data.
+locked, provided all eight are aligned. The overhead blocks of that first frame are marked too, so
+its JC bytes are read and a period start there is taken. It stops at the start of the OTUC frame
+that follows the frame whose missing FAS made a framer lose lock. A framer decides at block 0 of a
+frame, and the side pipeline runs a few blocks ahead of the data, so the changes take effect one
+frame later. When all eight are locked but not aligned, the spine sets ALARM bit 3 and marks every
+block as not data.
 
 Tributary-slot demultiplexing (``dmx_ts_demux``)
 ------------------------------------------------
@@ -479,7 +488,9 @@ GMP decoding (``dmx_gmp_decode``)
 The decoder holds, for each of the 32 tributaries, its running remainder, next Cm and active Cm,
 and applies the rules under `GMP <gmp-rules_>`_. A Cm that fails its check, or one above P_t,
 sets ALARM bit 4 and is dropped. The justification control bytes are read only while
-blocks are being marked. Like the OTUC state, the GMP state and all Cm values are cleared when the
+blocks are being marked. While blocks are not marked, no block counts, no JC bytes are read and no
+period start is taken, so the data flags follow these rules again from the second period start
+after marking resumes. Like the OTUC state, the GMP state and all Cm values are cleared when the
 read control leaves RUN and stay clear in IDLE. Each remainder, next Cm and active Cm has a valid
 bit, and a clear or a period start resets only the valid bits. An invalid value reads as zero.
 
