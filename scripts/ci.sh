@@ -81,7 +81,8 @@ record gmp_compare $?
 ! tests/gmp_compare/run.sh --out "$out/gmp_compare_bad" --seeds 1 --break >"$out/gmp_compare_bad.log" 2>&1
 record gmp_compare_bad $?
 
-# Flat timing and hand-off verdicts on hand-written summaries: met passes, negative slack fails
+# Flat timing and hand-off verdicts on hand-written summaries: met passes, and negative slack or
+# an outside delay beyond its budget fails
 scripts/flat_timing.sh --judge tests/cases/flat_met >"$out/flat_judge.log" 2>&1
 record flat_judge $?
 ! scripts/flat_timing.sh --judge tests/cases/flat_negative >"$out/flat_judge_bad.log" 2>&1 &&
@@ -93,8 +94,10 @@ python3 scripts/handoff_views.py tests/cases/nested_drc_pair.lef constraints/dmx
 record handoff $?
 ! python3 scripts/handoff_views.py tests/cases/nested_drc_pair.lef constraints/dmx_lane_pair/dmx_lane_pair.sdc \
   tests/cases/flat_negative "$out/handoff_negative" >"$out/handoff_bad.log" 2>&1 &&
-  grep -q "budget missed: spine_inputs setup -513.4 ps" "$out/handoff_bad.log" &&
-  grep -q "budget missed: lane_inputs hold -127.7 ps" "$out/handoff_bad.log"
+  grep -q "budget missed: spine_inputs shift outside 2431.0 ps over" "$out/handoff_bad.log" &&
+  grep -q "budget missed: spine_outputs func mbist outside -204.3 ps under" "$out/handoff_bad.log" &&
+  grep -q "budget missed: spine_inputs setup slack -513.4 ps" "$out/handoff_bad.log" &&
+  grep -q "budget missed: lane_inputs hold slack -127.7 ps" "$out/handoff_bad.log"
 record handoff_bad $?
 
 # The target scripts on their hand-written good and bad inputs

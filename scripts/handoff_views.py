@@ -3,11 +3,12 @@
 
 Usage: scripts/handoff_views.py LEF SDC FLAT_DIR OUT_DIR
 
-The pin order comes from the partition's abstract, the budgets from its shared SDC, and the
-slack of each budget from the flat timing of the assembled design (scripts/flat_timing.sh),
-over the four placements, every mode and both corners. Exits non-zero when an input is missing,
-a line cannot be read, or a budget group has negative setup or hold slack (the files are written
-first, so that the misses stand in them).
+The pin order comes from the partition's abstract and the budgets from its shared SDC. The flat
+timing of the assembled design (scripts/flat_timing.sh) gives, over the four placements, every
+mode and both corners, the outside delay that each group of ports sees, in the partition's
+terms, and the slack through it. Exits non-zero when an input is missing, a line cannot be read,
+an outside delay breaks its budget, or a group has negative setup or hold slack (the files are
+written first, so that the misses stand in them).
 """
 
 import csv
@@ -18,6 +19,8 @@ import sys
 MODES = ("func", "mbist", "shift")
 CORNERS = ("slow", "fast")
 GROUPS = ("lane_inputs", "spine_inputs", "spine_outputs")
+FUNCTIONAL = "func mbist"
+SHIFT = "shift"
 
 
 def fail(message):
@@ -56,19 +59,58 @@ def read_pins(lef_path):
 
 
 def read_budgets(sdc_path):
+    """The budgets of each group in the functional modes and in shift, as (kind, max, min)."""
     text = sdc_path.read_text()
+    lane_shift = re.search(r"if \{\$timing_mode eq \"shift\"\} \{\s*set lane_input_max ([\d.]+)", text)
     lane = re.search(r"else \{\s*set lane_input_max ([\d.]+)", text)
     spine_in = re.search(r"expr \{([\d.]+) \* \$core_period\}\] \$spine_inputs", text)
     spine_out = re.search(r"expr \{([\d.]+) \* \$core_period\}\] \$spine_outputs", text)
+    period_shift = re.search(r"if \{\$timing_mode eq \"shift\"\} \{\s*set core_period ([\d.]+)", text)
     period = re.search(r"else \{\s*set core_period ([\d.]+)", text)
-    if not (lane and spine_in and spine_out and period):
+    minimum = {group: re.search(rf"-min (-?[\d.]+) \${group}\b", text) for group in GROUPS}
+    if not (lane and lane_shift and spine_in and spine_out and period and period_shift and all(minimum.values())):
         fail(f"cannot read the port budgets from {sdc_path}")
-    core_period = float(period.group(1))
-    return {
-        "lane_inputs": ("input delay outside", float(lane.group(1))),
-        "spine_inputs": ("input delay outside", round(float(spine_in.group(1)) * core_period, 1)),
-        "spine_outputs": ("output delay outside", round(float(spine_out.group(1)) * core_period, 1)),
-    }
+    budgets = {}
+    for modes, lane_max, core_period in ((FUNCTIONAL, lane, period), (SHIFT, lane_shift, period_shift)):
+        core_period = float(core_period.group(1))
+        budgets[("lane_inputs", modes)] = ("input delay outside", float(lane_max.group(1)),
+                                           float(minimum["lane_inputs"].group(1)))
+        budgets[("spine_inputs", modes)] = ("input delay outside",
+                                            round(float(spine_in.group(1)) * core_period, 1),
+                                            float(minimum["spine_inputs"].group(1)))
+        budgets[("spine_outputs", modes)] = ("output delay outside",
+                                             round(float(spine_out.group(1)) * core_period, 1),
+                                             float(minimum["spine_outputs"].group(1)))
+    return budgets
+
+
+def read_outside(flat_dir):
+    """The worst outside delays of each group and mode set over the placements and corners."""
+    worst = {}
+    for mode in MODES:
+        modes = SHIFT if mode == "shift" else FUNCTIONAL
+        for corner in CORNERS:
+            path = flat_dir / f"{mode}_{corner}.budgets.txt"
+            if not path.is_file():
+                fail(f"missing {path}")
+            lines = path.read_text().splitlines()
+            if len(lines) != 12:
+                fail(f"{path} has {len(lines)} lines, not 12")
+            for line in lines:
+                fields = line.split()
+                if len(fields) != 10 or fields[3] != "mean" or fields[6] != "max" or fields[8] != "min":
+                    fail(f"cannot read '{line}' in {path}")
+                pair, group = fields[0], fields[1]
+                if group not in GROUPS:
+                    fail(f"unknown group in '{line}' in {path}")
+                for delay, value, worse in (("max", fields[7], max), ("min", fields[9], min)):
+                    if value == "none":
+                        continue
+                    key = (group, modes, delay)
+                    outside = float(value)
+                    if key not in worst or worse(outside, worst[key][0]) != worst[key][0]:
+                        worst[key] = (outside, f"{pair} {mode} {corner}")
+    return worst
 
 
 def read_flat(flat_dir):
@@ -106,6 +148,7 @@ def main():
     pins = read_pins(lef)
     budgets = read_budgets(sdc)
     worst = read_flat(flat_dir)
+    outside = read_outside(flat_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
 
     with open(out_dir / "dmx_lane_pair_pins.csv", "w", newline="") as handle:
@@ -114,28 +157,45 @@ def main():
         writer.writerow(("pin", "direction", "layer", "side", "offset_um"))
         writer.writerows(pins)
 
+    # A budget holds when the outside delay measured in flat timing stays within it in every
+    # placement: at most the maximum for setup, at least the minimum for hold.
     misses = []
     with open(out_dir / "dmx_lane_pair_budgets.csv", "w", newline="") as handle:
         handle.write("# generated by scripts/handoff_views.py from the partition's SDC and the flat timing\n")
         writer = csv.writer(handle)
-        writer.writerow(("ports", "budget", "budget_ps", "worst_setup_ps", "setup_at",
-                         "worst_hold_ps", "hold_at"))
+        writer.writerow(("ports", "modes", "budget", "budget_max_ps", "budget_min_ps",
+                         "outside_max_ps", "outside_max_at", "outside_min_ps", "outside_min_at"))
         for group in GROUPS:
-            kind, value = budgets[group]
+            for modes in (FUNCTIONAL, SHIFT):
+                kind, budget_max, budget_min = budgets[(group, modes)]
+                high = outside.get((group, modes, "max"), (None, "no path"))
+                low = outside.get((group, modes, "min"), (None, "no path"))
+                writer.writerow((group, modes, kind, budget_max, budget_min,
+                                 "" if high[0] is None else f"{high[0]:.1f}", high[1],
+                                 "" if low[0] is None else f"{low[0]:.1f}", low[1]))
+                if high[0] is not None and high[0] > budget_max:
+                    misses.append(f"{group} {modes} outside {high[0]:.1f} ps over the {budget_max} ps budget ({high[1]})")
+                if low[0] is not None and low[0] < budget_min:
+                    misses.append(f"{group} {modes} outside {low[0]:.1f} ps under the {budget_min} ps minimum ({low[1]})")
+
+    with open(out_dir / "dmx_lane_pair_port_slack.csv", "w", newline="") as handle:
+        handle.write("# generated by scripts/handoff_views.py from the flat timing\n")
+        writer = csv.writer(handle)
+        writer.writerow(("ports", "worst_setup_ps", "setup_at", "worst_hold_ps", "hold_at"))
+        for group in GROUPS:
             setup = worst.get((group, "max"), (None, "no path"))
             hold = worst.get((group, "min"), (None, "no path"))
-            writer.writerow((group, kind, value,
-                             "" if setup[0] is None else f"{setup[0]:.1f}", setup[1],
+            writer.writerow((group, "" if setup[0] is None else f"{setup[0]:.1f}", setup[1],
                              "" if hold[0] is None else f"{hold[0]:.1f}", hold[1]))
             for check, (slack, where) in (("setup", setup), ("hold", hold)):
                 if slack is not None and slack < 0:
-                    misses.append(f"{group} {check} {slack:.1f} ps ({where})")
+                    misses.append(f"{group} {check} slack {slack:.1f} ps ({where})")
     print(f"handoff: {len(pins)} pins, {len(GROUPS)} budget groups written to {out_dir}")
     if misses:
         for miss in misses:
             print(f"handoff: budget missed: {miss}")
         sys.exit(1)
-    print("handoff: every budget group has non-negative setup and hold slack")
+    print("handoff: every budget holds in every placement, and every group has non-negative slack")
 
 
 if __name__ == "__main__":

@@ -79,6 +79,118 @@ foreach pair {u_pair_0 u_pair_1 u_pair_2 u_pair_3} {
 close $channel
 puts "flat: $mode $corner ports [exec cat $prefix.ports.txt | wc -l] lines"
 
+# outside delays in the partition's terms
+# The partition's budgets are referenced to the mean clock arrival at its registers, so that mean
+# is taken here for each placement, early and late. An input's outside delay is the arrival at the
+# partition cells on its pin less the mean, and an output's is what the setup or hold requirement
+# at the driving cell leaves of the period. The short wire from pin to port buffer is counted
+# outside, which errs towards a larger setup budget and a smaller hold one.
+# Arrivals give the earliest early and the latest late value, requirements the latest hold and the
+# earliest setup requirement. Only times from clk's rising edge count, and in shift those from its
+# falling edge too: outside shift the falling edge launches only the scan lockup latches, whose
+# paths are false there.
+proc time_range {text kind edges} {
+  set early {}
+  set late {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^\(clk ([\^v])\)} $line -> edge] || $edge ni $edges} {
+      continue
+    }
+    foreach {all low high} [regexp -all -inline {[rf] (-?[0-9.]+|---):(-?[0-9.]+|---)} $line] {
+      if {$low ne "---"} {
+        lappend early $low
+      }
+      if {$high ne "---"} {
+        lappend late $high
+      }
+    }
+  }
+  if {[llength $early] == 0 || [llength $late] == 0} {
+    return {}
+  }
+  if {$kind eq "required"} {
+    return [list [tcl::mathfunc::max {*}$early] [tcl::mathfunc::min {*}$late]]
+  }
+  return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+proc pin_report {command pin} {
+  sta::redirect_string_begin
+  $command $pin
+  return [sta::redirect_string_end]
+}
+
+set data_edges [expr {$mode eq "shift" ? "^ v" : "^"}]
+set period [get_property [get_clocks clk] period]
+set setup_uncertainty 28.0
+set hold_uncertainty 8.0
+set channel [open $prefix.budgets.txt w]
+foreach pair {u_pair_0 u_pair_1 u_pair_2 u_pair_3} {
+  set early_sum 0.0
+  set late_sum 0.0
+  set count 0
+  foreach clock_pin [all_registers -clock_pins] {
+    if {![string match $pair/* [get_full_name $clock_pin]]} {
+      continue
+    }
+    set range [time_range [pin_report report_arrival $clock_pin] arrival {^}]
+    if {$range eq ""} {
+      continue
+    }
+    set early_sum [expr {$early_sum + [lindex $range 0]}]
+    set late_sum [expr {$late_sum + [lindex $range 1]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "flat: no register clock arrival read in $pair"
+  }
+  set mean_early [expr {$early_sum / $count}]
+  set mean_late [expr {$late_sum / $count}]
+
+  foreach {group patterns} $port_groups {
+    set outside_max {}
+    set outside_min {}
+    set read 0
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet $pair/$pattern] {
+        set inner [get_nets -quiet [get_full_name $pin]]
+        set input [expr {[get_property $pin direction] eq "input"}]
+        foreach leaf [get_pins -quiet -of_objects $inner] {
+          if {[get_property $leaf is_hierarchical] || ![string match $pair/* [get_full_name $leaf]]} {
+            continue
+          }
+          set leaf_direction [get_property $leaf direction]
+          if {$input && $leaf_direction eq "input"} {
+            set range [time_range [pin_report report_arrival $leaf] arrival $data_edges]
+            if {$range eq ""} {
+              continue
+            }
+            lappend outside_min [expr {[lindex $range 0] - $mean_early}]
+            lappend outside_max [expr {[lindex $range 1] - $mean_late}]
+            incr read
+          } elseif {!$input && $leaf_direction eq "output"} {
+            set range [time_range [pin_report report_required $leaf] required $data_edges]
+            if {$range eq ""} {
+              continue
+            }
+            lappend outside_min [expr {$mean_early + $hold_uncertainty - [lindex $range 0]}]
+            lappend outside_max [expr {$period + $mean_late - $setup_uncertainty - [lindex $range 1]}]
+            incr read
+          }
+        }
+      }
+    }
+    if {$read == 0} {
+      puts $channel [format "%s %s 0 mean %.1f %.1f max none min none" $pair $group $mean_early $mean_late]
+    } else {
+      puts $channel [format "%s %s %d mean %.1f %.1f max %.1f min %.1f" $pair $group $read $mean_early $mean_late \
+        [tcl::mathfunc::max {*}$outside_max] [tcl::mathfunc::min {*}$outside_min]]
+    }
+  }
+}
+close $channel
+puts "flat: $mode $corner budgets [exec cat $prefix.budgets.txt | wc -l] lines"
+
 # macro inputs
 # The macros' clock runs ahead of their collars' registers, so their hold at FF is read here
 # across the whole design, with the partitions' own parasitics.

@@ -121,7 +121,7 @@ final stage, so a partition sized for 53% at the end would need a core of about 
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `scripts/` | CI, the floorplan check, the target scripts, the four-state and scan shift simulations, flat timing |
 | `tests/` | testbench vectors and hand-written cases, and the small benches of the own scripts |
-| `handoff/` | the partition's pin order and port budgets with their flat-timing slack, written by `scripts/handoff_views.py` |
+| `handoff/` | the partition's pin order and port budgets with their flat-timing slack, written by `scripts/handoff_views.py` (the budget file from flat-2, by the form of the script that read slack alone) |
 | `runs/` | the runs table, run records, layout pictures and the recorded sign-off figures |
 
 ## Tools
@@ -170,5 +170,6 @@ the top's chains and `scripts/targets/run_all.sh`, and fails at the end if any o
 `scripts/flat_timing.sh` times the assembled design in sta and fails on negative setup or hold
 slack in any mode and corner (`--judge DIR` judges summaries already written),
 `scripts/handoff_views.py build/dmx_lane_pair/dmx_lane_pair.lef constraints/dmx_lane_pair/dmx_lane_pair.sdc build/flat handoff`
-writes the hand-off views from it and fails on a budget group with negative slack, and
+writes the hand-off views from it and fails when a group's outside delay breaks its budget in
+any placement or a group has negative slack, and
 `scripts/scan_shift.py` shifts through the chains of a netlist.
