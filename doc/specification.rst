@@ -1061,7 +1061,9 @@ project's SRAM model, which can stick one bit of one macro.
    * - ``core_reset``
      - ``rst_n`` alone in mid-traffic and in each phase of a register access (also falling
        during the address phase, when the access must end with ERROR), at its minimum length, and
-       an access in the first cycle after it
+       an access in the first cycle after it. Releases 1 to 9 ``clk`` edges before an ``hclk``
+       edge, in and out of scan mode, must show the core ready 4 to 8 edges after the release, and
+       exactly two edges later out of scan mode.
    * - ``ahb_reset``
      - ``hresetn`` alone during accesses, at its minimum length, and an access in the first cycle
        after it. A write cut with ``hresetn`` low from the first, second or third rising edge of

@@ -183,7 +183,7 @@ module apalis_dmx_tb;
   task automatic avoid_hclk_edge();
     real offset;
     offset = $realtime - hclk_phase;
-    offset = offset - HCLK_PERIOD_NS / 2.0 * real'(longint'(offset / (HCLK_PERIOD_NS / 2.0)));
+    offset = offset - HCLK_PERIOD_NS / 2.0 * $floor(offset / (HCLK_PERIOD_NS / 2.0));
     if (offset < 0.002 || offset > HCLK_PERIOD_NS / 2.0 - 0.002) begin
       #0.003;
     end
@@ -1046,6 +1046,75 @@ module apalis_dmx_tb;
     end
   endtask
 
+  // rst_n released a given number of clk edges before an hclk edge, the anchor, and an ID read
+  // whose address phase ends two hclk cycles after the anchor. The read is served only if the
+  // flag showed the core ready when the anchor sampled it.
+  task automatic probe_release(input logic scan, input int edges, output logic served);
+    logic [31:0] data;
+    int          response;
+    int          waits;
+    realtime     start;
+    realtime     anchor;
+    realtime     offset;
+    realtime     release_time;
+
+    // Anchor at least 0.25 ns from every clk edge
+    @(posedge clk);
+    start = $realtime;
+    anchor = hclk_phase + HCLK_PERIOD_NS / 2.0
+             + HCLK_PERIOD_NS * $ceil((start + 10.0 + real'(edges + 1) * clk_period_ns - hclk_phase
+                                       - HCLK_PERIOD_NS / 2.0) / HCLK_PERIOD_NS);
+    forever begin
+      offset = anchor - start - clk_period_ns * $floor((anchor - start) / clk_period_ns);
+      if (offset >= 0.25 && offset <= clk_period_ns - 0.25) break;
+      anchor = anchor + HCLK_PERIOD_NS;
+    end
+
+    // Release 0.2 ns after a clk edge, so that no edge can just miss it
+    release_time = anchor - offset - real'(edges) * clk_period_ns + 0.2;
+    scan_mode = scan;
+    #(release_time - RST_N_MIN_NS - $realtime);
+    pulse_rst_n(RST_N_MIN_NS);
+
+    // Probe
+    #(anchor + 1.5 * HCLK_PERIOD_NS - $realtime);
+    ahb_transfer(1'b0, ID, 32'd0, 3'b010, data, response, waits);
+    scan_mode = 1'b0;
+    served = response == OKAY;
+    if (served && data != ID_VALUE) begin
+      tb_error($sformatf("ID reads %h after a release %0d clk edges before the anchor", data, edges));
+    end
+  endtask
+
+  // Scan mode bypasses the reset synchronizer, which holds the reset for two clk edges after the
+  // release, so out of scan mode the flag needs exactly two edges more. For a release that no edge
+  // can miss, the count out of scan mode must also lie within the stated four to eight edges.
+  task automatic check_release_edges();
+    int ready_edges [2];
+    for (int scan = 0; scan < 2; scan++) begin
+      ready_edges[scan] = 0;
+      for (int edges = 1; edges <= 9; edges++) begin
+        logic served;
+        probe_release(scan[0], edges, served);
+        if (served && ready_edges[scan] == 0) begin
+          ready_edges[scan] = edges;
+        end
+        if (!served && ready_edges[scan] != 0) begin
+          tb_error($sformatf("ID read refused with %0d clk edges after the release, served with %0d (scan mode %0d)",
+                             edges, ready_edges[scan], scan));
+        end
+      end
+    end
+    $display("core ready after %0d clk edges, %0d in scan mode", ready_edges[0], ready_edges[1]);
+    if (ready_edges[0] < 4 || ready_edges[0] > 8) begin
+      tb_error($sformatf("core ready after %0d clk edges, expected 4 to 8", ready_edges[0]));
+    end
+    if (ready_edges[1] == 0 || ready_edges[0] - ready_edges[1] != 2) begin
+      tb_error($sformatf("core ready after %0d clk edges and after %0d in scan mode, expected two more out of scan mode",
+                         ready_edges[0], ready_edges[1]));
+    end
+  endtask
+
   // Length of an idle access in core cycles
   task automatic measure_access(output int cycles);
     logic [31:0] data;
@@ -1081,6 +1150,9 @@ module apalis_dmx_tb;
       access_after_core_reset(100 + lead, 1'b0);
       reg_expect(ALARM, 32'h1F, 32'h0, "ALARM after core reset");
     end
+
+    // Release through the synchronizer and past it
+    check_release_edges();
 
     // After the last reset the first access that ends OKAY starts the march
     @(negedge hclk);

@@ -80,7 +80,7 @@ model and are estimates.
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
 | 10N march | all 32 macros within 4,000 cycles, pass/fail per macro | 2,600 cycles; a stuck bit fails exactly its macro | bench, mbist |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels (top 1,110 and 383, partition 313 and 128) | commit 67ab328 |
-| mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 20 of 20; top 28 of 30 and 19 of 20 | CI on commit 67c587f, top again on a17b813 |
+| mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 20 of 20; top 28 of 30 and 20 of 20. The top's two survivors stay: a one-stage-shorter core reset pipeline (`u_spine.reset_stage[0]` stuck at 0) releases the core one edge earlier, within the bounds that the specification states, and `u_pair_2.data_read[4]` reset to 1 raises the partition's `rd_valid` for one cycle after reset, which only loads the spine's read-data register once more and changes no top port | CI on commit 67c587f; top again with the reset-release check of `core_reset` (`signoff run --only mutants`) |
 | partition cells | about 24,000 | 23,667 synthesized, 22,216 in the final netlist without buffers and ties | pair-signoff-2 |
 | spine cells | about 19,000 (sign-off bar 57,000) | 73,527 synthesized (76,031 at the freeze) | top-synth-4 |
 | partition utilization | 53% | 53.0% at placement, 59.3% at the final stage (`scripts/targets/utilization.py`) | pair-backend-2, pair-pdn-6 |
@@ -102,7 +102,9 @@ The RTL is frozen at commit c61f222, after the runs of this table found a BIST s
 netlist form. From here an RTL change needs a reason from a report, a review or a failing test,
 named in its commit, and coverage runs in CI. Two spine changes followed for the top's placed
 timing (commits b6aed7e and 67ab328, `runs/gmp_pipeline.rst`): an accepted Cm now lands two cycles
-later and a register access takes one more wait state, and no other output cycle moved. The partition outline is 131.976 x 126.900 um (core
+later and a register access takes one more wait state, and no other output cycle moved. Commit
+cf39c42 mends two faults that new tests showed: a write cut by `hresetn` after `req` rose was
+lost in most clock phases, and in IDLE a bad IID masked the spread alarm. The partition outline is 131.976 x 126.900 um (core
 130.896 x 125.820 um), which the floorplan derives from 53% utilization at placement; the top is
 747.792 x 140.940 um (core 747.792 x 140.400 um, one row short of the north and south edges since
 commit 786b2de, so that the edge rows reach the grid), with a spine 160 um wide since commit cee8fbc. Scan flops, the clock tree and hold buffers take the partition to 59% at the
