@@ -735,3 +735,10 @@ beside the top's tree stage on four threads)::
     SIGNOFF PASS dmx_lane_pair: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 with setup +3.3 ps, hold +14.1 ps, 77.141 mW and the other recorded figures of pair-signoff-8.
+
+pair-signoff-10 is a second whole run on the same build, not recorded. It was started by mistake
+by ``make -n signoff``: the target's recipe had just been made one shell line that held
+``$(MAKE) top-gds``, and make runs such a line even under ``-n``. The run was left to finish and
+stopped before the top's stages; it passed with pair-signoff-9's figures (setup +3.3 ps, hold
++14.1 ps, 77.141 mW). The recipe now takes the top's GDS as a prerequisite and holds no
+``$(MAKE)``, so ``make -n signoff`` prints it and runs nothing.

@@ -1154,6 +1154,51 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 0
      - 
      - markers per pass 68,850, 27,988, 26,973; the first pass took 27 minutes (host steal about 15%)
+   * - pair-signoff-10
+     - partition, the build of pair-pdn-7 (not recorded)
+     - whole sign-off run (-j 8), SIGNOFF PASS; started by ``make -n signoff``, whose one-line recipe then held ``$(MAKE)``
+     - +3.3
+     - 0
+     - +14.1
+     - 0
+     - 0
+     - 77.141 mW; pair-signoff-9's figures
+   * - top-synth-5
+     - top, commit cf39c42 (write cut by ``hresetn`` and IDLE alarms mended)
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 73,734 cells
+   * - top-place-21
+     - top, from top-synth-5, placement on the partition's early views (pair-pdn-7)
+     - floorplan, global placement, placement and scan (71 minutes on four threads)
+     - -13.7
+     - -13.7
+     - 
+     - 
+     - 
+     - 75% utilization of the top's core (78,540 um2 with the partitions)
+   * - top-cts-19
+     - top, from top-place-21, partition of pair-pdn-7
+     - clock tree and repair (1:43 on four threads)
+     - -23.9
+     - -124.2
+     - +9.8
+     - 
+     - 
+     - 5,652 hold buffers; spine registers 832.7 ps at SS, partition pins 442.8 to 484.0 ps
+   * - flat-8
+     - both levels, trial: the netlist of top-cts-18 without the top's parasitics, partition of pair-pdn-7 with its own
+     - outside delays of the partition's port groups, func and shift at SS (mechanics of the budget measure)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lane inputs 414.8 to 498.0 ps against 400; spine inputs 405.8 to 438.7 against 470.6, in shift 2,408.9 to 2,454.2 against 2,000; spine outputs hold -198.5 to -240.2 against 0
 
 Records
 -------
@@ -1166,13 +1211,13 @@ Records
   lane pins on the M5 supply straps.
 * ``dmx_lane_pair_signoff.rst``: the partition's whole sign-off runs (pair-signoff-1 and -2).
 * ``dmx_lane_pair_pdn.rst``: the partition's power grid, scan-enable tree, read-address repair and
-  ECO passes (pair-pdn, pair-pdn-2 to pair-pdn-7, pair-signoff-4 to pair-signoff-9).
+  ECO passes (pair-pdn, pair-pdn-2 to pair-pdn-7, pair-signoff-4 to pair-signoff-10).
 * ``top_place.rst``: the top's floorplan, placement, scan and clock-tree runs (top-floorplan-2,
   top-place-1 to 5, top-cts-1) and its route as far as it went.
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of
   the top's shift simulation.
 * ``top_signoff.rst``: the top's first whole sign-off run, flat timing and the hand-off views
-  (top-signoff-1 to top-signoff-8, flat-1 to flat-7) and the scan-input setting of equiv and rtl (equiv-2,
+  (top-signoff-1 to top-signoff-8, flat-1 to flat-8) and the scan-input setting of equiv and rtl (equiv-2,
   rtl-2).
 * ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by
   ``signoff run --record``.
@@ -1183,7 +1228,7 @@ Records
   top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15, top-cts-13, top-route-13, top-route-14, top-eco-2,
   top-floorplan-3, top-place-16, top-cts-14, top-route-15, top-eco-3, top-eco-4, top-floorplan-4,
   top-place-17, top-cts-15, top-route-16, top-eco-5, top-floorplan-5, top-place-18, top-cts-16,
-  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0, top-place-19, top-cts-17, top-route-18, top-eco-7, top-vt-1, top-place-20, top-cts-18, top-route-19,
+  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0, top-place-19, top-cts-17, top-route-18, top-eco-7, top-vt-1, top-place-20, top-cts-18, top-route-19, top-synth-5, top-place-21, top-cts-19, top-route-20,
   top-groute-9, top-groute-9a, top-route-9).
 * ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1), and
   the M9 pairs for the kit's width rule (top-ir-2).

@@ -716,3 +716,28 @@ on the detoured wires of the route stage, added nothing, and the reroute then to
 the data path. So hold that is repaired before a full reroute holds only as long as the route
 keeps its detours; a short pass after the reroute has to catch what moved, and the trial of such a
 pass with an incremental route stopped on DRT-1231 (top-eco-6t, ``top_route.rst``).
+
+Outside delays of the partition's port groups (flat-8, a trial of the measure)
+------------------------------------------------------------------------------
+
+Flat timing now also writes, for each placement and port group, the outside delay as the
+partition's SDC counts it, against the mean clock arrival at that partition's registers
+(``flow/flat/flat_timing.tcl``), and ``scripts/handoff_views.py`` judges the budgets with it. The
+measure was tried on the netlist of top-cts-18 without the top's parasitics (no routed top was in
+the build folder), with pair-pdn-7 and its own parasitics, in func and shift at SS::
+
+    u_pair_0 lane_inputs 258 mean 345.1 395.3 max 498.0 min 29.0
+    u_pair_0 spine_inputs 12 mean 345.1 395.3 max 438.7 min 295.1
+    u_pair_0 spine_outputs 355 mean 345.1 395.3 max 273.6 min -235.3
+    u_pair_2 spine_inputs 19 mean 345.1 395.3 max 2408.9 min 218.5      (shift)
+
+The mean clock arrival is 345.1 ps early and 395.3 ps late in every placement, since the top's
+wires carry no parasitics here. Three findings stand even on these figures. The lane inputs
+arrive up to 98 ps after the 400 ps budget, because the top counts their 376 ps from its own
+reference clock arrival (about 479 ps in this netlist, from the latest arrival of 855 ps at the
+partition's first cells), while the partition's registers see the clock at 395 ps on the mean. The spine outputs' hold requirement lies about 200 ps past the
+partition's zero minimum, for the same reason in the other direction. In shift, the spine inputs
+include ``scan_in``, which a lockup latch launches on the falling edge, so it arrives after half
+the period and passes the 50% budget by about 430 ps; that is flat-2's -513.4 ps on the same
+group. These are the measure's mechanics, not budgets: the rework needs a routed top with its
+parasitics, and only after it can the partition be built again with the new set.
