@@ -52,11 +52,17 @@ to 187 pins and hold from -9.8 to -1.9 ps (trial top-vt-0; a sign-off timing run
 swapped path). ECO margins of 40 ps and 20% (top-eco-7) cost the route 3:16 and 359 markers and
 read -107.1 ps on the rerouted wires anyway, so the ECO is back at top-eco-6's margins and leaves
 setup to the Vt stage. The whole design was then built again from an empty build folder: the
-partition reproduced pair-pdn-6 and passed sign-off again (pair-signoff-9), and the top reached
-its route stage (top-route-19, -46.9 ps after the global-route repair); its ECO, the Vt stage and
-a sign-off run are still to come, and the figures above are top-signoff-8's. The route markers of
-the last runs follow signal-pin density (17 to 19 pins per um2 in the GMP decoder's multiplexer
-clusters and under the ODU pins, against a mean of 9.8), which the placement does not hold.
+partition reproduced pair-pdn-6 and passed sign-off again (pair-signoff-9). Commit cf39c42 then
+mended two spine faults (a write cut by `hresetn` after `req` rose was lost, and a bad IID masked
+the IDLE spread alarm), so the figures above, top-signoff-8's, are of the spine before those
+mends. The mended top is laid out again on the same partition: placed at -13.7 ps (top-place-21),
+-23.9 ps after the tree (top-cts-19), and its route stage (top-route-20) is under way; its ECO,
+the Vt stage and a sign-off run are still to come. The route markers of the last runs lie where
+the spine is densest in signal pins, and a third of its 8 um bins carry 14 or more pins per um2,
+so the spine is dense in pins throughout rather than in one cluster. Flat timing and the hand-off
+views now fail on negative slack, and the hand-off views judge each port budget against the
+outside delay that flat timing measures in the partition's terms; the budgets are still the first
+cut, to be reworked from the mended top's flat timing.
 
 ![Routed top](runs/apalis_dmx_route.png)
 
