@@ -1086,6 +1086,13 @@ project's SRAM model, which can stick one bit of one macro.
 
 Each run is chosen with ``+test=<run>``.
 
+The testbench has known limits. The cut writes of ``ahb_reset`` meet ``clk`` at eight fixed
+phases, one for each ``hclk`` edge of the 16 ns beat of the nominal clocks, and ``+seed`` does not
+move them. The scoreboard holds ``odu_valid``, ``odu_trib`` and ``odu_is_data`` at 0 from the ninth
+cycle with ``rst_n`` low, not from the second edge, and not between the release and the core
+leaving reset. The edge at which the core leaves reset is checked against the bounds above and
+against scan mode, not as an exact count.
+
 The GMP decoder is also compared with its version at the RTL freeze by
 ``tests/gmp_compare/run.sh``. Both decoders get the same random blocks, slot maps, slot counts,
 reports, period starts and clears, for 50,000 cycles on each of five seeds, and ``lane_data``,
