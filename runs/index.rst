@@ -1190,6 +1190,15 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 
      - 5,652 hold buffers; spine registers 832.7 ps at SS, partition pins 442.8 to 484.0 ps
+   * - top-route-20
+     - top, from top-cts-19, 14 threads
+     - global route, repair; detailed route still running at the landing (ends with the session)
+     - -35.3 after repair (-54.2 at global route)
+     - -655.8 (after the repair)
+     - +10.0
+     - 0
+     - 
+     - markers per pass 69,045 and 28,674 (top-route-19: 68,850 and 27,988)
    * - flat-8
      - both levels, trial: the netlist of top-cts-18 without the top's parasitics, partition of pair-pdn-7 with its own
      - outside delays of the partition's port groups, func and shift at SS (mechanics of the budget measure)

@@ -56,8 +56,9 @@ partition reproduced pair-pdn-6 and passed sign-off again (pair-signoff-9). Comm
 mended two spine faults (a write cut by `hresetn` after `req` rose was lost, and a bad IID masked
 the IDLE spread alarm), so the figures above, top-signoff-8's, are of the spine before those
 mends. The mended top is laid out again on the same partition: placed at -13.7 ps (top-place-21),
--23.9 ps after the tree (top-cts-19), and its route stage (top-route-20) is under way; its ECO,
-the Vt stage and a sign-off run are still to come. The route markers of the last runs lie where
+-23.9 ps after the tree (top-cts-19) and -35.3 ps after the route stage's global-route repair
+(top-route-20), whose detailed route did not finish in the session; its ECO, the Vt stage and a
+sign-off run are still to come. The route markers of the last runs lie where
 the spine is densest in signal pins, and a third of its 8 um bins carry 14 or more pins per um2,
 so the spine is dense in pins throughout rather than in one cluster. Flat timing and the hand-off
 views now fail on negative slack, and the hand-off views judge each port budget against the
