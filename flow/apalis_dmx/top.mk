@@ -24,7 +24,7 @@ define top_stamp
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 endef
 
-.PHONY: top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-fix top-vt top-final top-gds top-check-floorplan top-place-picture \
+.PHONY: top-synth top-floorplan top-place top-scan top-cts top-groute top-route top-eco top-fix top-vt top-final top-gds top-check-floorplan top-place-picture \
   pair-check-floorplan check-floorplan-cases early-apalis_dmx early-dmx_lane_pair signoff-top
 
 top-synth: $(TOP_DIR)/synth.v
@@ -32,6 +32,7 @@ top-floorplan: $(TOP_DIR)/floorplan.odb
 top-place: $(TOP_DIR)/place.odb
 top-scan: $(TOP_DIR)/scan.odb
 top-cts: $(TOP_DIR)/cts.odb
+top-groute: $(TOP_DIR)/groute.odb
 top-route: $(TOP_DIR)/route.odb
 top-eco: $(TOP_DIR)/eco.odb
 top-fix: $(TOP_DIR)/fix.odb
@@ -72,13 +73,26 @@ $(eval $(call top_stage,global_place,floorplan,flow/apalis_dmx/scan_swap.tcl,$(P
 $(eval $(call top_stage,place,global_place,flow/apalis_dmx/legalize.tcl,$(PLACE_VIEWS)))
 $(eval $(call top_stage,scan,place,$(PARTITION_DIR)/scan_chains.txt flow/apalis_dmx/legalize.tcl flow/apalis_dmx/repair.tcl flow/common/scan_tree.tcl,$(PLACE_VIEWS)))
 $(eval $(call top_stage,cts,scan,flow/apalis_dmx/legalize.tcl flow/apalis_dmx/repair.tcl flow/apalis_dmx/keep_in_core.tcl,$(PARTITION_VIEWS)))
-# TOP_ROUTE_PASSES sets how many detailed-route passes run (13 by default), and is part of the stamp.
-TOP_ROUTE_PASSES ?= 13
-$(TOP_DIR)/route.sha: $(TOP_DIR)/cts.odb FORCE
-	@echo "TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES)" > $(TOP_DIR)/route_setting.txt
-	$(call top_stamp,$(TOP_DIR)/cts.odb $(TOP_DIR)/route_setting.txt $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \
-	  flow/apalis_dmx/route.tcl flow/apalis_dmx/legalize.tcl flow/apalis_dmx/repair.tcl flow/apalis_dmx/keep_in_core.tcl \
+# global route and its repair, written before the detailed route so that a cut-off detailed route
+# restarts from it
+$(TOP_DIR)/groute.sha: $(TOP_DIR)/cts.odb FORCE
+	$(call top_stamp,$(TOP_DIR)/cts.odb $(PARTITION_VIEW_FILES) $(TOP_SDC_FILES) $(TOP_FLOW) \
+	  flow/apalis_dmx/groute.tcl flow/apalis_dmx/legalize.tcl flow/apalis_dmx/repair.tcl flow/apalis_dmx/keep_in_core.tcl \
 	  flow/apalis_dmx/keep_in_region.tcl)
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha
+	$(call top_openroad,$(PARTITION_VIEWS)) flow/apalis_dmx/groute.tcl > $(TOP_DIR)/groute.log 2>&1 || (tail -20 $(TOP_DIR)/groute.log; exit 1)
+	@grep "^route:" $(TOP_DIR)/groute.log || true
+	@test -s $@
+
+# detailed route
+# TOP_ROUTE_PASSES sets how many detailed-route passes run (1 by default, as the ECO routes every
+# signal net again; flow/apalis_dmx/route.tcl says why), and is part of the stamp.
+TOP_ROUTE_PASSES ?= 1
+$(TOP_DIR)/route.sha: $(TOP_DIR)/groute.odb FORCE
+	@echo "TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES)" > $(TOP_DIR)/route_setting.txt
+	$(call top_stamp,$(TOP_DIR)/groute.odb $(TOP_DIR)/route_setting.txt $(PARTITION_VIEW_FILES) $(TOP_FLOW) \
+	  flow/apalis_dmx/route.tcl)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha
 	TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES) $(call top_openroad,$(PARTITION_VIEWS)) flow/apalis_dmx/route.tcl > $(TOP_DIR)/route.log 2>&1 || (tail -20 $(TOP_DIR)/route.log; exit 1)
