@@ -60,7 +60,7 @@ $(PAIR)/synth.v: $(PAIR)/synth.sha
 
 # partition floorplan, pins, taps and grid
 $(PAIR)/floorplan.sha: $(PAIR)/synth.v FORCE
-	$(call stamp,$(PAIR)/synth.v $(PAIR_SDC_FILES) $(PAIR_SETUP) flow/dmx_lane_pair/floorplan.tcl flow/dmx_lane_pair/pdn.tcl)
+	$(call stamp,$(PAIR)/synth.v $(PAIR_SDC_FILES) $(PAIR_SETUP) flow/dmx_lane_pair/floorplan.tcl flow/dmx_lane_pair/pdn.tcl flow/common/scan_swap.tcl)
 
 $(PAIR)/floorplan.odb: $(PAIR)/floorplan.sha
 	BLOCK_DIR=$(PAIR) SDC_FILE=$(PAIR_SDC) $(OPENROAD) flow/dmx_lane_pair/floorplan.tcl > $(PAIR)/logs/floorplan.log 2>&1
@@ -68,7 +68,7 @@ $(PAIR)/floorplan.odb: $(PAIR)/floorplan.sha
 
 # partition global placement
 $(PAIR)/global_place.sha: $(PAIR)/floorplan.odb FORCE
-	$(call stamp,$(PAIR)/floorplan.odb $(PAIR_SDC_FILES) $(PAIR_SETUP) flow/dmx_lane_pair/global_place.tcl)
+	$(call stamp,$(PAIR)/floorplan.odb $(PAIR_SDC_FILES) $(PAIR_SETUP) flow/dmx_lane_pair/global_place.tcl flow/common/scan_swap.tcl)
 
 $(PAIR)/global_place.odb: $(PAIR)/global_place.sha
 	BLOCK_DIR=$(PAIR) SDC_FILE=$(PAIR_SDC) $(OPENROAD) flow/dmx_lane_pair/global_place.tcl > $(PAIR)/logs/global_place.log 2>&1

@@ -20,16 +20,28 @@ proc snap {value grid} {
 }
 
 # outline
-# About 5:1 and one partition high. The spine between its channels is 160 um wide. At 130 um
-# (718 um die) the synthesized spine filled half its rows, but the scan twins, the tree, the port
-# and repair buffers took it to about 66% at the route, above the placer's 55% target, and all
-# 1,605 markers that 13 detailed-route passes left were in the GMP decoder's lane multiplexers,
-# where every lane selects its tributary's slot map and Cm from all 32 (top-route-14).
+# About 5:1 and one partition high, sized from the partition's abstract: in width the edge
+# margins, the four partitions, a channel beside each and a spine of 160 um between the inner
+# channels; in height the partition and 7 um above and below it (lane pins and port buffers to the
+# north, the ODU pins to the south). At a 130 um spine (718 um die) the synthesized spine filled
+# half its rows, but the scan twins, the tree, the port and repair buffers took it to about 66% at
+# the route, above the placer's 55% target, and all 1,605 markers that 13 detailed-route passes left
+# were in the GMP decoder's lane multiplexers, where every lane selects its tributary's slot map and
+# Cm from all 32 (top-route-14).
 # The rows stop one row short of the north and south edges. A row on the die edge has its VSS
 # rail half outside the die, where pdngen puts no via, so the 775 cells of that row were cut off
 # from the grid (top-signoff-1).
-set die_width [snap 748.0 [expr {8 * $site_width}]]
-set die_height [snap 141.0 [expr {2 * $row_height}]]
+set master [[ord::get_db] findMaster $partition_master]
+set partition_width [expr {[$master getWidth] / double($dbu)}]
+set partition_height [expr {[$master getHeight] / double($dbu)}]
+# place_macro puts a block's origin on the 0.048 um track grid, so the positions are snapped to it
+# below, with each channel as wide as that grid allows up to 12 um.
+set macro_grid 0.048
+set channel 12.0
+set edge_margin 6.0
+set spine_width 160.0
+set die_width [snap [expr {2 * $edge_margin + 4 * $partition_width + 4 * $channel + $spine_width}] [expr {8 * $site_width}]]
+set die_height [snap [expr {$partition_height + 14.04}] [expr {2 * $row_height}]]
 initialize_floorplan -site $place_site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
@@ -38,14 +50,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 # partitions
 # The west pair is placed R0 and the east pair MY, so every partition's spine-facing pins look at
 # the spine. The edge margin holds the west pins' port buffers; the channels hold repeaters only.
-set master [[ord::get_db] findMaster $partition_master]
-set partition_width [expr {[$master getWidth] / double($dbu)}]
-set partition_height [expr {[$master getHeight] / double($dbu)}]
-# place_macro puts a block's origin on the 0.048 um track grid, so the positions are snapped to it
-# here, with each channel as wide as that grid allows up to 12 um.
-set macro_grid 0.048
-set channel 12.0
-set edge_margin 6.0
 set partition_y [snap [expr {($die_height - $partition_height) / 2.0}] [expr {2 * $row_height}]]
 
 set partition_x(u_pair_0) $edge_margin

@@ -1,7 +1,7 @@
 # Apalis-DMX top global placement with port buffers
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/scan_swap.tcl
+source [file dirname [info script]]/../common/scan_swap.tcl
 
 read_timing_views
 read_physical_views

@@ -58,7 +58,7 @@ proc clock_root {iterm} {
 
 # scan flops
 # The reset synchronizers' two stages clear asynchronously and stay out of the chains. Every other
-# spine flop was rebuilt as its scan twin before global placement (scan_swap.tcl), so here each is
+# spine flop was rebuilt as its scan twin before global placement (flow/common/scan_swap.tcl), so here each is
 # only found and given its clock domain.
 set flops {}
 set clock_of {}

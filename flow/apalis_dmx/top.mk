@@ -69,7 +69,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha
 	@grep "^$(1):" $(TOP_DIR)/$(1).log || true
 endef
 
-$(eval $(call top_stage,global_place,floorplan,flow/apalis_dmx/scan_swap.tcl,$(PLACE_VIEWS)))
+$(eval $(call top_stage,global_place,floorplan,flow/common/scan_swap.tcl,$(PLACE_VIEWS)))
 $(eval $(call top_stage,place,global_place,flow/apalis_dmx/legalize.tcl,$(PLACE_VIEWS)))
 $(eval $(call top_stage,scan,place,$(PARTITION_DIR)/scan_chains.txt flow/apalis_dmx/legalize.tcl flow/apalis_dmx/repair.tcl flow/common/scan_tree.tcl,$(PLACE_VIEWS)))
 $(eval $(call top_stage,cts,scan,flow/apalis_dmx/legalize.tcl flow/apalis_dmx/repair.tcl flow/apalis_dmx/keep_in_core.tcl,$(PARTITION_VIEWS)))

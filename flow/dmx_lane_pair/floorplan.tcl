@@ -1,6 +1,7 @@
 # Lane-pair partition floorplan, pins, taps and power grid
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/scan_swap.tcl
 
 read_timing_views
 read_physical_views
@@ -63,17 +64,40 @@ set upper_row_y [snap [expr {$macro_height + $macro_street}] 2.16]
 set macro_block_height [expr {$upper_row_y + $macro_height}]
 
 # core size
-# The north band (search, lock, shifter) and the east strip (output registers, BIST, pins)
-# get the same depth, chosen so that cells and macros fill 53% of the core.
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The north band (search, lock, shifter) and the east strip (output registers, BIST, pins) get
+# the same depth. Utilization counts the standard cells, taps included, and the macros against
+# the core (scripts/targets/utilization.py on the final database, check_floorplan.py on the
+# placed one). The flops become their scan twins before global placement (flow/common/scan_swap.tcl),
+# so the twins' extra width is counted here. After that the flow adds taps, the clock tree, hold,
+# repair and long-wire buffers: 679 um2 in pair-pdn-7 (its final database at 9,767 um2 against
+# 3,096 um2 of synthesized cells, 374 um2 of scan twins and 5,618 um2 of macros). The core is
+# sized for 54% at the final stage with that growth, which puts the placed design at about 50%:
+# both within the target of 53% (+-2 at the final stage, +-3 when placed). Sized for 53% at
+# placement, as before, the final database of pair-pdn-7 came to 59.3%.
+set final_utilization 0.54
+set post_synthesis_growth 679.0
+set twin_growth 0.0
+foreach inst [$block getInsts] {
+  set twin [scan_twin_master [[$inst getMaster] getName]]
+  if {$twin ne ""} {
+    set twin_master [[ord::get_db] findMaster $twin]
+    set master [$inst getMaster]
+    set twin_growth [expr {$twin_growth + ([$twin_master getWidth] * [$twin_master getHeight] - \
+      [$master getWidth] * [$master getHeight]) / double($dbu * $dbu)}]
+  }
+}
+set final_area [expr {$cell_area + $twin_growth + $post_synthesis_growth + $macro_area}]
+set core_area [expr {$final_area / $final_utilization}]
 set sum [expr {$macro_block_width + $macro_block_height}]
 set product [expr {$macro_block_width * $macro_block_height - $core_area}]
 set band_depth [expr {(-$sum + sqrt($sum * $sum - 4.0 * $product)) / 2.0}]
 set core_width [snap [expr {$macro_block_width + $band_depth}] [expr {8 * $site_width}]]
 set core_height [snap [expr {$macro_block_height + $band_depth}] [expr {2 * $row_height}]]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, band depth %.2f um, core %.3f x %.3f um, utilization %.3f" \
-  $cell_area $macro_area $band_depth $core_width $core_height \
-  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: cells %.1f um2, scan twins %.1f um2, later growth %.1f um2, macros %.1f um2, band depth %.2f um, core %.3f x %.3f um, utilization %.3f at synthesis, %.3f placed, %.3f final" \
+  $cell_area $twin_growth $post_synthesis_growth $macro_area $band_depth $core_width $core_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {($cell_area + $twin_growth + $macro_area) / ($core_width * $core_height)}] \
+  [expr {$final_area / ($core_width * $core_height)}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -1,4 +1,4 @@
-# Lane-pair scan insertion: flop swap and six chains stitched by placement
+# Lane-pair scan insertion: six chains stitched by placement
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/scan_tree.tcl
@@ -16,46 +16,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 6
 
-# flop swap
-# OpenROAD's scan_replace fails on this kit and swapMaster needs equal pin lists, so each flop
-# is rebuilt under its own name with the scan twin and its CLK, D and QN nets.
-array set scan_twin {
-  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
-  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
-}
+# scan flops
+# Every flop became its scan twin before global placement (flow/common/scan_swap.tcl); here they
+# are gathered for the chains.
 set flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![info exists scan_twin($master_name)]} {
-    continue
-  }
-  set name [$inst getName]
-  set master [$db findMaster $scan_twin($master_name)]
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  set connections {}
-  foreach pin {CLK D QN} {
-    lappend connections $pin [[$inst findITerm $pin] getNet]
-  }
-  odb::dbInst_destroy $inst
-  set flop [odb::dbInst_create $block $master $name]
-  $flop setOrient $orient
-  $flop setLocation $x $y
-  $flop setPlacementStatus PLACED
-  foreach {pin net} $connections {
-    if {$net ne "NULL"} {
-      [$flop findITerm $pin] connect $net
-    }
-  }
-  lappend flops $flop
-}
-foreach inst [$block getInsts] {
-  if {[regexp {^(DFF|DLL|DHL)} [[$inst getMaster] getName]]} {
-    error "flop [$inst getName] ([[$inst getMaster] getName]) was not swapped"
+  if {[string match SDFH* $master_name]} {
+    lappend flops $inst
+  } elseif {[regexp {^(DFF|DLL|DHL)} $master_name]} {
+    error "flop [$inst getName] ($master_name) was not swapped"
   }
 }
 set flop_count [llength $flops]
-puts "scan: $flop_count flops swapped"
+puts "scan: $flop_count scan flops"
 
 # chain order
 # The core is cut into six bands of equal flop count from south to north. Each band is walked
@@ -146,7 +120,7 @@ puts "scan: scan_en leaf buffers [buffer_by_tile $enable_name 10.0 BUFx12_ASAP7_
 puts "scan: scan_en branch buffers [buffer_by_tile $enable_name 40.0 BUFx16f_ASAP7_75t_R scan_enable_branch]"
 
 # legalization and repair
-# The scan flops are wider than the ones they replace.
+# The enable tree's buffers are placed by tile.
 global_connect
 detailed_placement
 estimate_parasitics -placement

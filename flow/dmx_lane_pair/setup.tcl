@@ -7,7 +7,6 @@ set block_dir $::env(BLOCK_DIR)
 set sdc_file $::env(SDC_FILE)
 
 # floorplan
-set utilization 0.53
 set core_margin 0.54
 set macro_master fakeram_256x64
 set pin_channel 16.0

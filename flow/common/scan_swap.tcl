@@ -1,14 +1,23 @@
-# Apalis-DMX top: spine flops to their scan twins, before global placement
+# Flops to their scan twins, before global placement, at both levels
 #
 # SDFHx1 is 1.35 um wide against DFFHQNx1's 1.08 um. Swapped after placement, the twins grew the
-# flop-dense south-west corner of the spine from 72% to 90% of its area (top-route-9's place and
-# scan databases, x = 298 to 318 um, y = 0 to 21 um), and with the tree and the hold buffers to
-# 100%, where 5,535 of its 6,515 router markers lay. Swapped here, the placer spreads their true
-# area. SE and SI stay unconnected until the scan stage stitches the chains.
+# flop-dense south-west corner of the top's spine from 72% to 90% of its area (top-route-9's place
+# and scan databases, x = 298 to 318 um, y = 0 to 21 um), and with the tree and the hold buffers to
+# 100%, where 5,535 of its 6,515 router markers lay. Swapped before global placement, the placer
+# spreads their true area, and the partition's placed design counts it in its utilization. SE and
+# SI stay unconnected until the scan stage stitches the chains.
 #
-# The reset synchronizers' two stages clear asynchronously and stay out of the chains. Every other
-# spine flop is rebuilt under its own name as its scan twin, as in the partition. The twin keeps
-# the flop's drive and threshold flavour.
+# The top's reset synchronizers' two stages clear asynchronously and stay out of the chains. Every
+# other flop is rebuilt under its own name as its scan twin. The twin keeps the flop's drive and
+# threshold flavour.
+
+# the scan twin of a flop master, or "" for a master that has none
+proc scan_twin_master {master_name} {
+  if {[regexp {^DFFHQNx([12])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
+    return SDFHx${drive}_ASAP7_75t_$flavour
+  }
+  return ""
+}
 
 proc swap_scan_flops {} {
   set db [ord::get_db]
@@ -16,7 +25,8 @@ proc swap_scan_flops {} {
   set count 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx([12])_ASAP7_75t_(L|R|SL)$} $master_name -> drive flavour]} {
+    set twin [scan_twin_master $master_name]
+    if {$twin eq ""} {
       if {[regexp {^(DFF|DLL|DHL|SDF)} $master_name] && ![string match "*u_reset_sync*" [$inst getName]]} {
         error "flop [$inst getName] ($master_name) has no scan twin"
       }
@@ -26,7 +36,7 @@ proc swap_scan_flops {} {
       error "reset synchronizer [$inst getName] is a $master_name, which the swap would take"
     }
     set name [$inst getName]
-    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    set master [$db findMaster $twin]
     set group [$inst getGroup]
     set status [$inst getPlacementStatus]
     lassign [$inst getLocation] x y
@@ -42,7 +52,7 @@ proc swap_scan_flops {} {
       $flop setLocation $x $y
       $flop setPlacementStatus $status
     }
-    # The twin keeps the flop's place in the spine's region.
+    # The twin keeps the flop's place in a region (the top's spine).
     if {$group ne "NULL"} {
       $group addInst $flop
     }
