@@ -94,7 +94,7 @@ python3 scripts/handoff_views.py tests/cases/nested_drc_pair.lef constraints/dmx
 record handoff $?
 ! python3 scripts/handoff_views.py tests/cases/nested_drc_pair.lef constraints/dmx_lane_pair/dmx_lane_pair.sdc \
   tests/cases/flat_negative "$out/handoff_negative" >"$out/handoff_bad.log" 2>&1 &&
-  grep -q "budget missed: spine_inputs shift outside 2431.0 ps over" "$out/handoff_bad.log" &&
+  grep -q "budget missed: spine_inputs shift outside 2631.0 ps over" "$out/handoff_bad.log" &&
   grep -q "budget missed: spine_outputs func mbist outside -204.3 ps under" "$out/handoff_bad.log" &&
   grep -q "budget missed: spine_inputs setup slack -513.4 ps" "$out/handoff_bad.log" &&
   grep -q "budget missed: lane_inputs hold slack -127.7 ps" "$out/handoff_bad.log"

@@ -61,26 +61,20 @@ def read_pins(lef_path):
 def read_budgets(sdc_path):
     """The budgets of each group in the functional modes and in shift, as (kind, max, min)."""
     text = sdc_path.read_text()
-    lane_shift = re.search(r"if \{\$timing_mode eq \"shift\"\} \{\s*set lane_input_max ([\d.]+)", text)
-    lane = re.search(r"else \{\s*set lane_input_max ([\d.]+)", text)
-    spine_in = re.search(r"expr \{([\d.]+) \* \$core_period\}\] \$spine_inputs", text)
-    spine_out = re.search(r"expr \{([\d.]+) \* \$core_period\}\] \$spine_outputs", text)
-    period_shift = re.search(r"if \{\$timing_mode eq \"shift\"\} \{\s*set core_period ([\d.]+)", text)
-    period = re.search(r"else \{\s*set core_period ([\d.]+)", text)
-    minimum = {group: re.search(rf"-min (-?[\d.]+) \${group}\b", text) for group in GROUPS}
-    if not (lane and lane_shift and spine_in and spine_out and period and period_shift and all(minimum.values())):
+    variables = {"lane_inputs": "lane_input", "spine_inputs": "spine_input", "spine_outputs": "spine_output"}
+    shift_block = re.search(r"if \{\$timing_mode eq \"shift\"\} \{\s*set lane_input_max(.*?)\} else \{(.*?)\}", text, re.S)
+    if not shift_block:
         fail(f"cannot read the port budgets from {sdc_path}")
+    blocks = {SHIFT: shift_block.group(0).split("} else {")[0], FUNCTIONAL: shift_block.group(2)}
     budgets = {}
-    for modes, lane_max, core_period in ((FUNCTIONAL, lane, period), (SHIFT, lane_shift, period_shift)):
-        core_period = float(core_period.group(1))
-        budgets[("lane_inputs", modes)] = ("input delay outside", float(lane_max.group(1)),
-                                           float(minimum["lane_inputs"].group(1)))
-        budgets[("spine_inputs", modes)] = ("input delay outside",
-                                            round(float(spine_in.group(1)) * core_period, 1),
-                                            float(minimum["spine_inputs"].group(1)))
-        budgets[("spine_outputs", modes)] = ("output delay outside",
-                                             round(float(spine_out.group(1)) * core_period, 1),
-                                             float(minimum["spine_outputs"].group(1)))
+    for group, name in variables.items():
+        minimum = re.search(rf"^set {name}_min (-?[\d.]+)$", text, re.M)
+        kind = "output delay outside" if group == "spine_outputs" else "input delay outside"
+        for modes, block in blocks.items():
+            maximum = re.search(rf"set {name}_max (-?[\d.]+)", block)
+            if not (minimum and maximum):
+                fail(f"cannot read the {group} budget from {sdc_path}")
+            budgets[(group, modes)] = (kind, float(maximum.group(1)), float(minimum.group(1)))
     return budgets
 
 

@@ -20,23 +20,29 @@ sdc = ["constraints/dmx_lane_pair/mbist.sdc"]
 name = "shift"
 sdc = ["constraints/dmx_lane_pair/shift.sdc"]
 
-# Port budgets
-# The FEC decoders' 376 ps (2.0 ns in shift) plus 24 ps for the top's port buffer and wire.
+# Port budgets, as the partition's SDC sets them: reworked from flat timing with both levels'
+# extracted parasitics (constraints/dmx_lane_pair/dmx_lane_pair.sdc gives the figures).
 [[timing.port]]
 name = ["lane_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.400]
+input_ns = [0.0, 0.540]
 
 [[timing.port]]
 name = ["lane_*"]
 modes = ["shift"]
-input_ns = [0.0, 2.024]
+input_ns = [0.0, 2.200]
 
-# Spine interface: half the period outside for inputs, a quarter inside for outputs.
 [[timing.port]]
 name = ["*"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 75.0]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.600]
+output_ns = [-0.060, 0.780]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.600]
+output_ns = [-0.060, 3.000]
 
 # Drivers and loads, as at the top
 [[timing.port]]

@@ -47,25 +47,44 @@ set_load 5 [all_outputs]
 
 set outside [at_mean_arrival clk]
 
-# Lane inputs from the north edge
-# The FEC decoders' 376 ps (2000 ps in shift) plus 24 ps for the top's port buffer and the short wire
-# down to the partition's north edge.
+# Port budgets
+# Each is an outside delay referenced to the mean clock arrival at the partition's registers, one
+# set for all four placements. They are reworked from flat timing with the extracted parasitics of
+# both levels (the mended top of top-route-21 with the partition of pair-pdn-7, run flat-9r; the
+# first cut's 400 ps, 50% and 75% of the period and 0 were broken there), each worst outside delay
+# over the four placements, the three modes and both corners with a margin of about 35 ps:
+#   lane inputs     505.0 ps (u_pair_0, SS)        -> 540 ps;  shift 2129.0 ps -> 2200 ps
+#   spine inputs    564.3 ps (u_pair_0, SS)        -> 600 ps;  shift 2517.9 ps -> 2600 ps (scan_in
+#                   is launched by a lockup latch, half a shift cycle late)
+#   spine outputs   746.7 ps (u_pair_0, SS)        -> 780 ps;  shift 2756.9 ps -> 3000 ps
+# The minimum outside delays were 12.5 ps (lane inputs, FF) and 100.4 ps (spine inputs, FF), so
+# both stay at 0. Into the spine the least was -127.6 ps (u_pair_1, SS) before the top's hold repair
+# on its extracted wires; that repair leaves about the partition's own clock-to-output less its
+# 15 ps margin, which at SS is about -57 ps, so the outputs' minimum is -60 ps: their data may not
+# change within 52 ps of the mean clock arrival (8 ps of hold uncertainty on top).
 if {$timing_mode eq "shift"} {
-    set lane_input_max 2024.0
+    set lane_input_max 2200.0
+    set spine_input_max 2600.0
+    set spine_output_max 3000.0
 } else {
-    set lane_input_max 400.0
+    set lane_input_max 540.0
+    set spine_input_max 600.0
+    set spine_output_max 780.0
 }
+set lane_input_min 0.0
+set spine_input_min 0.0
+set spine_output_min -60.0
+
+# Lane inputs from the north edge, from the FEC decoders through the top's port buffers
 set lane_inputs [get_ports {lane_data[*] lane_valid[*]}]
 set_input_delay {*}$outside -max $lane_input_max $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
+set_input_delay {*}$outside -min $lane_input_min $lane_inputs
 
 # Spine interface
-# A spine register reaching a partition input register gets half the period outside the partition,
-# and a partition output register reaching the spine gets a quarter inside.
 set spine_inputs [get_ports {part_reset mem_phase rd_en rd_addr[*] bist_start scan_en scan_in[*]}]
-set_input_delay {*}$outside -max [expr {0.50 * $core_period}] $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -max $spine_input_max $spine_inputs
+set_input_delay {*}$outside -min $spine_input_min $spine_inputs
 
 set spine_outputs [get_ports {rd_data[*] rd_valid frame_lock[*] mf_lock[*] wr_pos[*] wr_word[*] lane_iid[*] bist_busy bist_done bist_fail[*] scan_out[*]}]
-set_output_delay {*}$outside -max [expr {0.75 * $core_period}] $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -max $spine_output_max $spine_outputs
+set_output_delay {*}$outside -min $spine_output_min $spine_outputs
