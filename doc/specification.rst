@@ -739,7 +739,7 @@ in the README).
 Floorplan
 =========
 
-The top is 748 um by 141 um, about 5:1 and one partition high. Its north edge abuts the FEC
+The top is 772 um by 147 um, about 5:1 and one partition high. Its north edge abuts the FEC
 decoder row and its south edge the ODU switch. The partitions sit in a row with the spine in the
 middle of the long axis. The west pair is placed R0 and the east pair MY, mirrored about the spine,
 so every partition's spine-facing edge faces the spine.
@@ -773,16 +773,16 @@ registers, the BIST controller and every pin except the lane inputs.
 
    * - dimension
      - derivation
-   * - width about 140 um
-     - 4 macro columns (4 x 16.72 = 66.9 um), 2 pin channels of 16 um, a spine-facing strip of
-       35 um and about 6 um of edge margin
-   * - height 131 um
-     - 2 macro rows (2 x 42.0 = 84 um), a 12 um street and a 35 um north band
-   * - area 18,340 um2
-     - 140 x 131
+   * - width 138 um
+     - 4 macro columns (4 x 16.72 = 66.9 um), 2 pin channels of 16 um, a lane gap of 2 um, a
+       spine-facing strip of 36 um and 0.54 um of edge margin
+   * - height 133 um
+     - 2 macro rows (2 x 42.0 = 84 um), a 12 um street and a 36 um north band
+   * - core 18,118 um2
+     - 136.944 x 132.300 um
    * - utilization 53%
-     - 8 macros (5,618 um2) and about 4,100 um2 of standard cells, which is 0.17 um2 a cell at
-       24,000 cells
+     - 8 macros (5,618 um2) and about 4,150 um2 of standard cells at the final stage (54% by the
+       floorplan's estimate), 50% when placed
 
 The street is 12 um because it has about 280 usable M2 tracks and 250 M4 tracks, which carry the
 256 read wires, about 20 address and control wires and the clock trunk at under 60% use. A 6 um
@@ -797,16 +797,17 @@ Top
 
    * - dimension
      - derivation
-   * - width 748 um
-     - 4 partitions of 132 um (528 um), 4 channels of 12 um, 6 um edge margins on the west and east
+   * - width 772 um
+     - 4 partitions of 138 um (552 um), 4 channels of 12 um, 6 um edge margins on the west and east
        edges and a spine of 160 um
-   * - height 141 um
-     - one partition (127 um) and 7 um at the north and south edges for pins and port buffers.
-       The rows stop one row short of both edges, so the core is 747.792 x 140.400 um and the
-       outermost VSS rails lie inside the die, where the grid can reach them.
+   * - height 147 um
+     - one partition (133 um) and 7 um at the north and south edges for pins and port buffers.
+       The rows stop one row short of both edges, so the core is 771.984 x 146.880 um and the
+       outermost VSS rails lie inside the die, where the grid can reach them. The floorplan
+       derives both from the partition's abstract.
    * - spine width 160 um
-     - set by the routed spine. Its synthesized cells take 9,596 um2, 43% of the 160 um by
-       141 um between its channels. Scan twins, the clock tree, port buffers and repair add about
+     - set by the routed spine. Its synthesized cells take 9,628 um2, 41% of the 160 um by
+       147 um between its channels. Scan twins, the clock tree, port buffers and repair add about
        a quarter, so the routed spine is near the placer's 55% target. With 130 um it reached
        about 66%, and every marker left by the detailed route was in the GMP decoder's lane
        multiplexers, where each lane selects its tributary's slot map and Cm from all 32
@@ -946,8 +947,9 @@ RTL holds the scan outputs low until the flow stitches the chains.
 Port budgets
 ============
 
-These budgets are the first cut. They are reworked from flat timing with extracted parasitics
-across both levels, and one set holds in all four placements.
+The partition's budgets are reworked from flat timing with the extracted parasitics of both
+levels (run flat-9r: the routed top before its timing ECO, with the partition of pair-pdn-7), and
+one set covers all four placements. The top's budgets are those of the plan.
 
 Every port delay is counted from the mean clock arrival at the registers on port paths, so the
 clock insertion delay from the top's ``clk`` pin cancels out of the budgets. What the budgets must
@@ -978,24 +980,33 @@ the top achieves by balancing each partition's clock pin against its timing view
 
 .. list-table:: Partition port budgets
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 24 18 18 40
 
-   * - path
-     - partition's share
+   * - ports
+     - outside delay, func and mbist
+     - outside delay, shift
      - derivation
-   * - spine register to partition input or collar register (``rd_*``, ``mem_phase``, ``bist_start``,
-       ``part_reset``)
-     - 50%, 471 ps input delay
-     - the outer partitions are about 300 um from the spine, on M6 and M7 with channel repeaters.
-       Inside, the path runs from the pin through the BIST multiplexer to the collar registers up
-       to 100 um away.
-   * - partition output register to spine register
-     - 25%, 706 ps output delay
-     - the output register sits at the spine-facing edge, so 235 ps covers its clock-to-output and
-       the pin. The outer partitions' return crossing gets the other 706 ps.
-   * - lane inputs
-     - 400 ps input delay
-     - the top's 376 ps and 24 ps for the short top wire from the north pins
+   * - ``lane_*`` inputs
+     - 540 ps max, 0 min
+     - 2200 ps max, 0 min
+     - the worst outside delay of flat-9r, 505.0 ps at u_pair_0 at SS (2129.0 ps in shift), with
+       about 35 ps of margin; the least was 12.5 ps (u_pair_3, FF). Beyond the top's 376 ps it
+       covers the port buffer, the wire to the north edge and the partitions' clock arrivals
+       against the top's input reference.
+   * - spine inputs (``rd_*``, ``mem_phase``, ``bist_start``, ``part_reset``, ``scan_*``)
+     - 600 ps max, 0 min
+     - 2600 ps max, 0 min
+     - 564.3 ps at u_pair_0 at SS, the outer partition 300 um from the spine (2517.9 ps in shift,
+       where ``scan_in`` comes from a lockup latch half a shift cycle late); the least was 100.4 ps.
+   * - spine outputs
+     - 780 ps max, -60 ps min
+     - 3000 ps max, -60 ps min
+     - 746.7 ps at u_pair_0 at SS (2756.9 ps in shift). The top
+       clocks the spine's registers later than the partitions', so a partition output's data may
+       change before the spine's capture edge: -127.6 ps before the top's hold repair on its
+       extracted wires, which then leaves about the partition's own clock-to-output at SS less its
+       15 ps margin. The minimum of -60 ps asks the partition to hold its outputs for 52 ps after
+       its mean clock arrival (8 ps of hold uncertainty on top).
 
 The partition's clock pin latency is taken from its own timing view at each corner.
 
@@ -1013,13 +1024,13 @@ the access (one more wait state). Commit 67ab328 moves the GMP decoder's tributa
 stage earlier, shortens the deskew key, reads the register tables as AND-OR trees and clears the
 slot map by written flags, with no change of any output cycle. The partition RTL is unchanged.
 
-The outline at the freeze follows from the partition's 53% utilization at placement. The
-partition's standard cells took 3,096 um2 after synthesis and its eight macros 5,618 um2, so its
-core is 8,714 / 0.53 = 16,441 um2, laid out as 130.896 x 125.820 um (16,469 um2) around the
-macro block, and its die is 131.976 x 126.900 um with a 0.54 um margin. The top is 747.792 x
-140.940 um with a core of 747.792 x 140.400 um (see Floorplan). Scan flops, the clock tree and hold repair raise the partition's
-cell area to 4,132 um2, 59% of the core at the final stage. A core sized for 53% at the final
-stage would be about 18,500 um2, about 139 x 133 um, and would move every top position.
+The partition's outline follows from its utilization. Its standard cells take 3,096 um2 after
+synthesis and its eight macros 5,618 um2. The flops become their scan twins before global
+placement (374 um2 more), and taps, the clock tree, hold, repair and long-wire buffers added
+679 um2 more in pair-pdn-7, so the floorplan sizes the core for 54% at the final stage: 136.944 x
+132.300 um around the macro block (50.3% when placed), and a die of 138.024 x 133.380 um with a
+0.54 um margin. The top follows at 771.984 x 147.420 um with a core of 771.984 x 146.880 um (see
+Floorplan).
 
 Verification
 ============
