@@ -18,7 +18,9 @@ import sys
 
 MODES = ("func", "mbist", "shift")
 CORNERS = ("slow", "fast")
-GROUPS = ("lane_inputs", "spine_inputs", "spine_outputs")
+GROUPS = ("lane_inputs", "spine_inputs", "mem_phase", "spine_outputs", "rd_valid")
+OUTPUT_GROUPS = ("spine_outputs", "rd_valid")
+PLACEMENTS = 4
 FUNCTIONAL = "func mbist"
 SHIFT = "shift"
 
@@ -61,7 +63,8 @@ def read_pins(lef_path):
 def read_budgets(sdc_path):
     """The budgets of each group in the functional modes and in shift, as (kind, max, min)."""
     text = sdc_path.read_text()
-    variables = {"lane_inputs": "lane_input", "spine_inputs": "spine_input", "spine_outputs": "spine_output"}
+    variables = {"lane_inputs": "lane_input", "spine_inputs": "spine_input", "mem_phase": "mem_phase",
+                 "spine_outputs": "spine_output", "rd_valid": "rd_valid"}
     shift_block = re.search(r"if \{\$timing_mode eq \"shift\"\} \{\s*set lane_input_max(.*?)\} else \{(.*?)\}", text, re.S)
     if not shift_block:
         fail(f"cannot read the port budgets from {sdc_path}")
@@ -69,7 +72,7 @@ def read_budgets(sdc_path):
     budgets = {}
     for group, name in variables.items():
         minimum = re.search(rf"^set {name}_min (-?[\d.]+)$", text, re.M)
-        kind = "output delay outside" if group == "spine_outputs" else "input delay outside"
+        kind = "output delay outside" if group in OUTPUT_GROUPS else "input delay outside"
         for modes, block in blocks.items():
             maximum = re.search(rf"set {name}_max (-?[\d.]+)", block)
             if not (minimum and maximum):
@@ -88,8 +91,8 @@ def read_outside(flat_dir):
             if not path.is_file():
                 fail(f"missing {path}")
             lines = path.read_text().splitlines()
-            if len(lines) != 12:
-                fail(f"{path} has {len(lines)} lines, not 12")
+            if len(lines) != PLACEMENTS * len(GROUPS):
+                fail(f"{path} has {len(lines)} lines, not {PLACEMENTS * len(GROUPS)}")
             for line in lines:
                 fields = line.split()
                 if len(fields) != 10 or fields[3] != "mean" or fields[6] != "max" or fields[8] != "min":
@@ -115,8 +118,8 @@ def read_flat(flat_dir):
             if not path.is_file():
                 fail(f"missing {path}")
             lines = path.read_text().splitlines()
-            if len(lines) != 12:
-                fail(f"{path} has {len(lines)} lines, not 12")
+            if len(lines) != PLACEMENTS * len(GROUPS):
+                fail(f"{path} has {len(lines)} lines, not {PLACEMENTS * len(GROUPS)}")
             for line in lines:
                 fields = line.split()
                 if len(fields) != 7 or fields[3] != "max" or fields[5] != "min":

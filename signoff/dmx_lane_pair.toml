@@ -21,7 +21,8 @@ name = "shift"
 sdc = ["constraints/dmx_lane_pair/shift.sdc"]
 
 # Port budgets, as the partition's SDC sets them: reworked from flat timing with both levels'
-# extracted parasitics (constraints/dmx_lane_pair/dmx_lane_pair.sdc gives the figures).
+# extracted parasitics (constraints/dmx_lane_pair/dmx_lane_pair.sdc gives the figures). The named
+# ports come before the rest.
 [[timing.port]]
 name = ["lane_*"]
 modes = ["func", "mbist"]
@@ -33,10 +34,18 @@ modes = ["shift"]
 input_ns = [0.0, 2.200]
 
 [[timing.port]]
+name = ["mem_phase"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["rd_valid"]
+output_ns = [0.0, 0.780]
+
+[[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.600]
-output_ns = [-0.060, 0.780]
+input_ns = [0.0, 0.490]
+output_ns = [-0.060, 0.450]
 
 [[timing.port]]
 name = ["*"]

@@ -50,30 +50,42 @@ set outside [at_mean_arrival clk]
 # Port budgets
 # Each is an outside delay referenced to the mean clock arrival at the partition's registers, one
 # set for all four placements. They are reworked from flat timing with the extracted parasitics of
-# both levels (the mended top of top-route-21 with the partition of pair-pdn-7, run flat-9r; the
-# first cut's 400 ps, 50% and 75% of the period and 0 were broken there), each worst outside delay
-# over the four placements, the three modes and both corners with a margin of about 35 ps:
-#   lane inputs     505.0 ps (u_pair_0, SS)        -> 540 ps;  shift 2129.0 ps -> 2200 ps
-#   spine inputs    564.3 ps (u_pair_0, SS)        -> 600 ps;  shift 2517.9 ps -> 2600 ps (scan_in
-#                   is launched by a lockup latch, half a shift cycle late)
-#   spine outputs   746.7 ps (u_pair_0, SS)        -> 780 ps;  shift 2756.9 ps -> 3000 ps
-# The minimum outside delays were 12.5 ps (lane inputs, FF) and 100.4 ps (spine inputs, FF), so
-# both stay at 0. Into the spine the least was -127.6 ps (u_pair_1, SS) before the top's hold repair
-# on its extracted wires; that repair leaves about the partition's own clock-to-output less its
-# 15 ps margin, which at SS is about -57 ps, so the outputs' minimum is -60 ps: their data may not
-# change within 52 ps of the mean clock arrival (8 ps of hold uncertainty on top).
+# both levels (the mended top of top-route-21 with the partition of pair-pdn-7, run flat-9r), each
+# the worst outside delay over the four placements, the three modes and both corners, with about
+# 35 to 40 ps of margin. Two ports reach much further than their neighbours and have budgets of
+# their own: mem_phase, which the spine sends to all four partitions, and rd_valid, which fans out
+# to the spine's read-data registers. Maxima in ps:
+#                   func and mbist                      shift
+#   lane inputs     505.0 (u_pair_0, SS)   -> 540       2129.0 -> 2200
+#   spine inputs    448.8 (u_pair_0, SS)   -> 490       2517.9 -> 2600 (scan_in comes from a
+#                                                       lockup latch, half a shift cycle late)
+#   mem_phase       564.3 (u_pair_0, SS)   -> 600       564.3  -> 600
+#   spine outputs   409.1 (u_pair_0, SS)   -> 450       2756.9 -> 3000 (scan_out)
+#   rd_valid        746.7 (u_pair_0, SS)   -> 780       746.7  -> 780
+# The least outside delays were 12.5 ps on the lane inputs (FF), 100.4 ps on the spine inputs,
+# 305.3 ps on mem_phase and 233.9 ps on rd_valid, so their minimum stays 0. Into the spine the least
+# was -127.6 ps (u_pair_1's read data, SS) before the top's hold repair on its extracted wires,
+# which then leaves about the partition's own clock-to-output at SS less its 15 ps margin, about
+# -57 ps; so the outputs' minimum is -60 ps: their data may not change within 52 ps of the mean
+# clock arrival (8 ps of hold uncertainty on top).
 if {$timing_mode eq "shift"} {
     set lane_input_max 2200.0
     set spine_input_max 2600.0
+    set mem_phase_max 600.0
     set spine_output_max 3000.0
+    set rd_valid_max 780.0
 } else {
     set lane_input_max 540.0
-    set spine_input_max 600.0
-    set spine_output_max 780.0
+    set spine_input_max 490.0
+    set mem_phase_max 600.0
+    set spine_output_max 450.0
+    set rd_valid_max 780.0
 }
 set lane_input_min 0.0
 set spine_input_min 0.0
+set mem_phase_min 0.0
 set spine_output_min -60.0
+set rd_valid_min 0.0
 
 # Lane inputs from the north edge, from the FEC decoders through the top's port buffers
 set lane_inputs [get_ports {lane_data[*] lane_valid[*]}]
@@ -81,10 +93,14 @@ set_input_delay {*}$outside -max $lane_input_max $lane_inputs
 set_input_delay {*}$outside -min $lane_input_min $lane_inputs
 
 # Spine interface
-set spine_inputs [get_ports {part_reset mem_phase rd_en rd_addr[*] bist_start scan_en scan_in[*]}]
+set spine_inputs [get_ports {part_reset rd_en rd_addr[*] bist_start scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $spine_input_max $spine_inputs
 set_input_delay {*}$outside -min $spine_input_min $spine_inputs
+set_input_delay {*}$outside -max $mem_phase_max [get_ports mem_phase]
+set_input_delay {*}$outside -min $mem_phase_min [get_ports mem_phase]
 
-set spine_outputs [get_ports {rd_data[*] rd_valid frame_lock[*] mf_lock[*] wr_pos[*] wr_word[*] lane_iid[*] bist_busy bist_done bist_fail[*] scan_out[*]}]
+set spine_outputs [get_ports {rd_data[*] frame_lock[*] mf_lock[*] wr_pos[*] wr_word[*] lane_iid[*] bist_busy bist_done bist_fail[*] scan_out[*]}]
 set_output_delay {*}$outside -max $spine_output_max $spine_outputs
 set_output_delay {*}$outside -min $spine_output_min $spine_outputs
+set_output_delay {*}$outside -max $rd_valid_max [get_ports rd_valid]
+set_output_delay {*}$outside -min $rd_valid_min [get_ports rd_valid]

@@ -54,8 +54,10 @@ puts "flat: $mode $corner [exec cat $prefix.summary.txt | tr "\n" " "]"
 # placements, is what the partition's port budgets are judged against.
 set port_groups {
   lane_inputs  {lane_data[*] lane_valid[*]}
-  spine_inputs {part_reset mem_phase rd_en rd_addr[*] bist_start scan_en scan_in[*]}
-  spine_outputs {rd_data[*] rd_valid frame_lock[*] mf_lock[*] wr_pos[*] wr_word[*] lane_iid[*] bist_busy bist_done bist_fail[*] scan_out[*]}
+  spine_inputs {part_reset rd_en rd_addr[*] bist_start scan_en scan_in[*]}
+  mem_phase {mem_phase}
+  spine_outputs {rd_data[*] frame_lock[*] mf_lock[*] wr_pos[*] wr_word[*] lane_iid[*] bist_busy bist_done bist_fail[*] scan_out[*]}
+  rd_valid {rd_valid}
 }
 set channel [open $prefix.ports.txt w]
 foreach pair {u_pair_0 u_pair_1 u_pair_2 u_pair_3} {
