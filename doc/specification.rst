@@ -993,20 +993,29 @@ the top achieves by balancing each partition's clock pin against its timing view
        about 35 ps of margin; the least was 12.5 ps (u_pair_3, FF). Beyond the top's 376 ps it
        covers the port buffer, the wire to the north edge and the partitions' clock arrivals
        against the top's input reference.
-   * - spine inputs (``rd_*``, ``mem_phase``, ``bist_start``, ``part_reset``, ``scan_*``)
-     - 600 ps max, 0 min
+   * - spine inputs (``rd_*``, ``bist_start``, ``part_reset``, ``scan_*``)
+     - 490 ps max, 0 min
      - 2600 ps max, 0 min
-     - 564.3 ps at u_pair_0 at SS, the outer partition 300 um from the spine (2517.9 ps in shift,
+     - 448.8 ps at u_pair_0 at SS, the outer partition 300 um from the spine (2517.9 ps in shift,
        where ``scan_in`` comes from a lockup latch half a shift cycle late); the least was 100.4 ps.
-   * - spine outputs
-     - 780 ps max, -60 ps min
+   * - ``mem_phase``
+     - 600 ps max, 0 min
+     - 600 ps max, 0 min
+     - 564.3 ps at u_pair_0 at SS: the spine sends the one phase to all four partitions.
+   * - spine outputs (``rd_data``, locks, positions, IIDs, BIST status, ``scan_out``)
+     - 450 ps max, -60 ps min
      - 3000 ps max, -60 ps min
-     - 746.7 ps at u_pair_0 at SS (2756.9 ps in shift). The top
-       clocks the spine's registers later than the partitions', so a partition output's data may
-       change before the spine's capture edge: -127.6 ps before the top's hold repair on its
-       extracted wires, which then leaves about the partition's own clock-to-output at SS less its
-       15 ps margin. The minimum of -60 ps asks the partition to hold its outputs for 52 ps after
-       its mean clock arrival (8 ps of hold uncertainty on top).
+     - 409.1 ps at u_pair_0 at SS (2756.9 ps in shift, on ``scan_out``). The top clocks the
+       spine's registers later than the partitions', so a partition output's data may change
+       before the spine's capture edge: -127.6 ps before the top's hold repair on its extracted
+       wires, which then leaves about the partition's own clock-to-output at SS less its 15 ps
+       margin. The minimum of -60 ps asks the partition to hold its outputs for 52 ps after its
+       mean clock arrival (8 ps of hold uncertainty on top).
+   * - ``rd_valid``
+     - 780 ps max, 0 min
+     - 780 ps max, 0 min
+     - 746.7 ps at u_pair_0 at SS: it fans out to the spine's read-data registers. The least was
+       233.9 ps.
 
 The partition's clock pin latency is taken from its own timing view at each corner.
 
