@@ -215,10 +215,31 @@ puts [exec cat $reports/cts_partition_offset.txt]
 # partitions' own latency, so their port registers ran about 150 ps (SS) after the spine's
 # (top-cts-5), and the lane inputs failed hold into the partitions at global route. A chain of
 # clock buffers ahead of the register tree and ahead of each gated tree's clock gate brings the
-# spine's registers to the partitions' port registers, at the pin arrival plus the port
-# registers' late latency in the routed partition at SS (373.4 ps in pair-pdn-2, 314.4 ps in
-# pair-backend-2, scripts/targets/port_clock.py).
-set port_register_latency 373.4
+# spine's registers to the pin arrival plus the partition's mean register latency at SS, which
+# its timing views' flow writes beside them, plus 79.4 ps. That offset is how much later than the
+# partitions' mean the spine was clocked when the port budgets were measured (flat-9r: top-cts-19 put the
+# spine at the pin arrival plus 373.4 ps, and pair-pdn-7's mean latency was 294.0 ps), so that
+# the outside delays that the budgets cover stay where they were when the partition's latency
+# changes.
+proc read_partition_latency {corner} {
+  global partition_views
+  set path $partition_views/dmx_lane_pair_${corner}_latency.txt
+  if {![file exists $path]} {
+    error "cts: no partition latency in $path"
+  }
+  set channel [open $path]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set value [lindex $lines end]
+  if {![string is double -strict $value]} {
+    error "cts: cannot read the partition latency in $path"
+  }
+  return $value
+}
+set budget_skew 79.4
+set port_register_latency [expr {[read_partition_latency slow] + $budget_skew}]
+puts [format "cts: spine target at the partition pins plus %.1f ps (mean register latency %.1f ps and %.1f ps)" \
+  $port_register_latency [read_partition_latency slow] $budget_skew]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
 proc net_driver {net} {

@@ -12,7 +12,7 @@ TOP_SDC ?= constraints/apalis_dmx/func.sdc
 TOP_SDC_FILES := $(wildcard constraints/apalis_dmx/*.sdc)
 TOP_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/pair/*.sv) $(wildcard rtl/spine/*.sv) rtl/apalis_dmx.sv
 TOP_FLOW := flow/apalis_dmx/setup.tcl flow/common/openroad.tcl flow/common/platform.tcl
-view_files = $(PARTITION_DIR)/dmx_lane_pair.lef $(1)/dmx_lane_pair_slow.lib $(1)/dmx_lane_pair_fast.lib
+view_files = $(PARTITION_DIR)/dmx_lane_pair.lef $(1)/dmx_lane_pair_slow.lib $(1)/dmx_lane_pair_fast.lib $(1)/dmx_lane_pair_slow_latency.txt
 PARTITION_VIEW_FILES = $(call view_files,$(PARTITION_VIEWS))
 PLACE_VIEW_FILES = $(call view_files,$(PLACE_VIEWS))
 top_openroad = TOP_DIR=$(TOP_DIR) PARTITION_DIR=$(PARTITION_DIR) PARTITION_VIEWS=$(1) \
