@@ -19,11 +19,53 @@ foreach line [split $sdc_messages "\n"] {
   }
 }
 set_parasitics_estimate
+# The flops are scan twins from global placement on, and their SE and SI pins stay unconnected
+# until the scan stage stitches the chains, so those pins, and only while they have no net, are
+# no unconstrained endpoints here.
+proc unstitched_scan_pin {name} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.*)/(SE|SI)$} $name -> inst_name pin_name]} {
+    return 0
+  }
+  # The database escapes the brackets of bus names that check_setup prints plain.
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[[$inst findITerm $pin_name] getNet] eq "NULL"}]
+}
 utl::teeStringBegin
 set setup_clean [check_setup -verbose]
 set setup_messages [utl::teeStringEnd]
 if {!$setup_clean} {
-  lappend failures "check_setup reports problems:\n$setup_messages"
+  set kept {}
+  set unstitched 0
+  set in_endpoints 0
+  foreach line [split $setup_messages "\n"] {
+    if {[regexp {unconstrained endpoints} $line]} {
+      set in_endpoints 1
+      continue
+    }
+    if {$in_endpoints && [regexp {^\s+(\S+)$} $line -> name]} {
+      if {[unstitched_scan_pin $name]} {
+        incr unstitched
+        continue
+      }
+      lappend kept $line
+      continue
+    }
+    set in_endpoints 0
+    if {[string trim $line] ne ""} {
+      lappend kept $line
+    }
+  }
+  puts "checks: $unstitched unconstrained SE and SI pins of scan flops not yet stitched"
+  if {[llength $kept] > 0} {
+    lappend failures "check_setup reports problems:\n[join $kept \n]"
+  }
 }
 
 # macros
