@@ -742,3 +742,51 @@ by ``make -n signoff``: the target's recipe had just been made one shell line th
 stopped before the top's stages; it passed with pair-signoff-9's figures (setup +3.3 ps, hold
 +14.1 ps, 77.141 mW). The recipe now takes the top's GDS as a prerequisite and holds no
 ``$(MAKE)``, so ``make -n signoff`` prints it and runs nothing.
+
+Utilization, scan twins before placement and reworked port budgets (pair-pdn-8a, pair-pdn-8)
+---------------------------------------------------------------------------------------------
+
+Three changes go into the partition together, since each needs a new layout of both levels.
+
+*Utilization.* pair-pdn-7's core was sized for 53% at placement, and its final database came to
+59.3%. A cell count of its place and final databases gives the growth::
+
+    place   SEQ 1,497.3 um2  BUF   51.5  INV 172.9  LOGIC 1,310.8  taps 81.0   SRAM 5,617.9
+    final   SEQ 1,871.5 um2  BUF  232.1  INV 173.1  LOGIC 1,311.5  clock buffers 192.9  hold 287.2
+
+so the scan twins (374 um2, swapped after placement), the clock tree (193), hold buffers (287) and
+repair and long-wire buffers (180) came after the core was sized. Sized for 53% at the final stage
+with the swap still after placement, the placed design would have been at 47.4%, outside the
+floorplan check's 53 +- 3%. The flops now become their scan twins before global placement, as at
+the top (``flow/common/scan_swap.tcl``), and the floorplan sizes the core for 54% at the final stage
+with pair-pdn-7's growth after synthesis (679 um2): 136.944 x 132.300 um, 50.3% placed, about
+53.9% expected at the end. The partition's scan stage now only stitches. A trial placement passed
+``check_floorplan.py`` (utilization 50.3%, target 53 +- 3) and the early sign-off.
+
+*Port budgets.* The first-cut budgets were reworked from flat timing of the mended top after its
+route stage, with both levels' extracted parasitics (flat-9r, ``runs/top_signoff.rst``): each
+worst outside delay over the four placements, three modes and two corners, with 35 to 40 ps of
+margin. A per-pin reading showed that two ports reach far beyond their groups (``rd_valid`` 746.7
+ps, ``mem_phase`` 564.3 ps at u_pair_0, SS), so they have budgets of their own and the rest follow
+their own outside delays (lane inputs 540 ps, spine inputs 490, ``mem_phase`` 600, spine outputs
+450 with a minimum of -60, ``rd_valid`` 780; in shift 2200, 2600, 600, 3000 and 780).
+
+pair-pdn-8a ran with the first form of the new set, in which the whole output group had 780 ps
+and the inputs 600. Its tree stage ended at -93.9 ps of setup and -23.3 ps of hold::
+
+    Startpoint: rd_data[3]_reg ...  Endpoint: scan_out[0] (output port clocked by clk)
+      93.1  424.1 v rd_data[3]_reg/QN (SDFHx1_ASAP7_75t_L)
+      45.9  470.1 v wire1309/Y (BUFx6f_ASAP7_75t_L)
+      58.2  528.3 ^ _4843_/Y (INVx5_ASAP7_75t_L)
+    -780.0  434.7   output external delay
+             -93.9   slack (VIOLATED)
+
+The repair could not bring ``scan_out[0]`` and the read-data outputs under a budget that only
+``rd_valid`` needed (RSZ-0062), and its last setup pass removed 659 buffers, hold buffers among
+them. The run was stopped at its route stage and the groups split as above.
+
+*The top's tree.* The tree stage set the spine's registers to the partition pins' arrival plus a
+constant 373.4 ps (pair-pdn-2's port registers). With pair-pdn-8a's views at 235.3 ps of mean
+latency against pair-pdn-7's 294.0 ps, every outside delay would have moved by about 59 ps, past
+the new budgets. The view flow now writes the mean latency beside each view, and the tree adds
+79.4 ps to it, the offset at which the budgets were measured.
