@@ -11,6 +11,13 @@ set_parasitics_estimate
 apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+# The vertical layers keep 15% in reserve here rather than 25%. With the core sized for the final
+# stage and the scan twins placed from the start (pair-pdn-8), the global route ended at 78
+# overflowing edges after 50 extra iterations (GRT-0116), all of them in one cluster where lane 1's
+# pin channel meets the street (x 65 to 90 um, y 35 to 45 um), 56 of them vertical, with M3 at 45%
+# and M5 at 13% use over the partition. The placement stages keep 25%.
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M5 0.15
 
 set reports $block_dir/reports
 file mkdir $reports
