@@ -741,3 +741,30 @@ include ``scan_in``, which a lockup latch launches on the falling edge, so it ar
 the period and passes the 50% budget by about 430 ps; that is flat-2's -513.4 ps on the same
 group. These are the measure's mechanics, not budgets: the rework needs a routed top with its
 parasitics, and only after it can the partition be built again with the new set.
+
+Flat timing of the mended top before its ECO, for the port budgets (flat-9r)
+-----------------------------------------------------------------------------
+
+The partition's budgets were reworked from flat timing with both levels' extracted parasitics:
+the top of top-route-21 (its routed database, the ECO's own extraction of it, and a netlist
+written from it) with the partition of pair-pdn-7, in every mode at SS and FF, by
+``flow/flat/flat_timing.tcl`` of commit af55410 from a scratch folder (so the run is a trial and
+its files are not kept in ``build/flat``). Before the ECO's repair it reads::
+
+    flat: func slow worst slack max -95.1 tns max -9023.8 worst slack min -50.5 tns min -16076.1
+    flat: func fast worst slack max 269.7 tns max 0.0 worst slack min -18.2 tns min -3567.2
+    flat: shift slow worst slack max 694.1 tns max 0.0 worst slack min -57.5 tns min -16243.1
+
+The worst hold paths run from a partition's read-data register (clock at 594.0 ps) to the spine's
+(827.2 ps), which the ECO then repairs. The outside delays in the partition's terms, the worst over
+the four placements, against the first-cut budgets::
+
+    lane inputs     max 505.0 (u_pair_0, SS; 400)   min 12.5 (u_pair_3, FF; 0)    shift 2129.0 (2024)
+    spine inputs    max 564.3 (u_pair_0, SS; 470.6) min 100.4 (0)                 shift 2517.9 (2000)
+    spine outputs   max 746.7 (u_pair_0, SS; 705.9) min -127.6 (u_pair_1, SS; 0)  shift 2756.9 (3000)
+
+A per-pin reading (the same script printing each pin, func at SS and FF, shift at SS) showed that
+the spine inputs' maximum is ``mem_phase`` alone (the other inputs at most 448.8 ps) and the
+spine outputs' maximum is ``rd_valid`` alone (the others at most 409.1 ps at SS, 331.7 at FF), in
+every placement. The new budgets (``runs/dmx_lane_pair_pdn.rst``, last section) give those two
+ports groups of their own.
