@@ -1208,6 +1208,87 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 
      - lane inputs 414.8 to 498.0 ps against 400; spine inputs 405.8 to 438.7 against 470.6, in shift 2,408.9 to 2,454.2 against 2,000; spine outputs hold -198.5 to -240.2 against 0
+   * - top-route-21
+     - top, the detailed route alone from top-route-20's groute.odb (commit af55410), one pass, 14 threads
+     - detailed route, pass 0
+     - 
+     - 
+     - 
+     - 0 (top-route-20)
+     - 69,045
+     - 20 minutes; the routed database feeds the ECO's extraction only
+   * - flat-9r
+     - both levels, trial: top-route-21 with its extraction before the ECO, partition of pair-pdn-7
+     - flat timing every mode, SS and FF, and a per-pin reading of the outside delays
+     - -95.1 (func SS)
+     - -9,023.8
+     - -50.5 (SS), -18.2 (FF)
+     - 
+     - 
+     - outside delays: lane inputs 505.0, spine inputs 564.3 (mem_phase; others 448.8), spine outputs 746.7 (rd_valid; others 409.1), outputs' minimum -127.6 ps; the budgets are reworked from these
+   * - pair-pdn-8a
+     - partition, commit 0c5bc90 (scan twins before placement, core for 54% at the final stage, first form of the new budgets), nice 19 beside the top's ECO
+     - floorplan to the route stage's global route (stopped)
+     - -93.9 (tree)
+     - -835.6
+     - -23.3
+     - 
+     - 
+     - scan_out[0] and read-data outputs short of the 780 ps output budget (RSZ-0062); core 136.944 x 132.300 um, 50.2% placed
+   * - pair-pdn-8
+     - partition, commits 96415f5 to e0e8d59 (five budget groups; route stage's vertical reserve 15%), nice 19
+     - tree +5.3 ps and +8.2 ps; global route overflowed (78 edges in lane 1's pin channel, GRT-0116) and ran again at 15% on M3 and M5; detailed route 0 markers; ECO and later stages still running at the landing
+     - -47.9 after the route stage's repair
+     - -47.9
+     - -133.9 at global route
+     - 0 (second route)
+     - 0 after the route stage
+     - 50.3% placed; views' latency 232.3, 180.7 and 150.9 ps
+   * - top-eco-8
+     - top, the ECO pass on top-route-21, 14 threads
+     - repair, incremental global route, detailed route of all 96,264 signal nets (16 passes, 2:15), fix passed on
+     - +0.2 (repair's view), -57.9 on the rerouted wires
+     - -4,023.4
+     - -27.5
+     - 
+     - 46
+     - 645 + 13 buffers, 3,609 hold buffers; markers per pass 78,474 to 46
+   * - top-vt-2
+     - top, the Vt stage on top-eco-8, final and GDS
+     - Vt swaps, final, GDS
+     - +1.5
+     - 0
+     - -19.8 (5 endpoints)
+     - 
+     - 46
+     - 1,022 cells to SLVT for setup, 214 for slew (235 to 203 pins), 8 to RVT; 79,484 um2
+   * - flat-9
+     - both levels, top-vt-2's final top and pair-pdn-7, FLAT_JOBS=2, five port groups
+     - flat timing every mode, SS and FF; hand-off views
+     - +1.5 (func SS)
+     - 0
+     - -16.8 (FF), -27.4 (shift SS)
+     - 
+     - 
+     - every budget maximum holds; spine outputs' minimum -88.6 ps at SS against -60 (-29.2 at FF)
+   * - top-signoff-9
+     - top, top-vt-2's final database with the partition of pair-pdn-7, -j 8, --record
+     - whole sign-off run (drc, routing and later checks still running when this row was written)
+     - met in every mode and corner
+     - 
+     - -16.8 (FF, 4 endpoints), -10.2 (TT)
+     - 
+     - 
+     - 17 LVS shorts; 203 / 160 / 143 slew pins; clocks fails only on its pending row, which no longer has a miss (row removed); IR, power, crossings, equiv, gatesim pass
+   * - top-place-22
+     - top, main's flow on pair-pdn-8's early views (outline 771.984 x 147.420 um), nice 19
+     - floorplan, global placement, placement (still running at the landing)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - floorplan check passes on a trial floorplan of the same outline
 
 Records
 -------
@@ -1220,13 +1301,13 @@ Records
   lane pins on the M5 supply straps.
 * ``dmx_lane_pair_signoff.rst``: the partition's whole sign-off runs (pair-signoff-1 and -2).
 * ``dmx_lane_pair_pdn.rst``: the partition's power grid, scan-enable tree, read-address repair and
-  ECO passes (pair-pdn, pair-pdn-2 to pair-pdn-7, pair-signoff-4 to pair-signoff-10).
+  ECO passes, and the utilization, scan-twin and budget changes (pair-pdn, pair-pdn-2 to pair-pdn-8, pair-signoff-4 to pair-signoff-10).
 * ``top_place.rst``: the top's floorplan, placement, scan and clock-tree runs (top-floorplan-2,
   top-place-1 to 5, top-cts-1) and its route as far as it went.
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of
   the top's shift simulation.
 * ``top_signoff.rst``: the top's first whole sign-off run, flat timing and the hand-off views
-  (top-signoff-1 to top-signoff-8, flat-1 to flat-8) and the scan-input setting of equiv and rtl (equiv-2,
+  (top-signoff-1 to top-signoff-9, flat-1 to flat-9, flat-9r) and the scan-input setting of equiv and rtl (equiv-2,
   rtl-2).
 * ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by
   ``signoff run --record``.
@@ -1237,7 +1318,7 @@ Records
   top-route-6, top-cts-6, top-route-7, top-place-10, top-cts-8, top-cts-9, top-route-8, top-place-11, top-place-12, top-cts-10, top-cts-10b, top-route-10, top-pins-1, top-place-13, top-cts-11, top-route-11, top-eco-1, top-place-14, top-cts-12, top-route-12, top-gpvar-1, top-place-15, top-cts-13, top-route-13, top-route-14, top-eco-2,
   top-floorplan-3, top-place-16, top-cts-14, top-route-15, top-eco-3, top-eco-4, top-floorplan-4,
   top-place-17, top-cts-15, top-route-16, top-eco-5, top-floorplan-5, top-place-18, top-cts-16,
-  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0, top-place-19, top-cts-17, top-route-18, top-eco-7, top-vt-1, top-place-20, top-cts-18, top-route-19, top-synth-5, top-place-21, top-cts-19, top-route-20,
+  top-route-17, top-eco-6t, top-eco-6, top-eco-6g, top-eco-6m, top-vt-0, top-place-19, top-cts-17, top-route-18, top-eco-7, top-vt-1, top-place-20, top-cts-18, top-route-19, top-synth-5, top-place-21, top-cts-19, top-route-20, top-route-21, top-eco-8, top-vt-2,
   top-groute-9, top-groute-9a, top-route-9).
 * ``top_grid.rst``: the cause of the top's IR drop and the grid chosen against it (top-ir-1), and
   the M9 pairs for the kit's width rule (top-ir-2).

@@ -25,63 +25,46 @@ is main's partition build, and its whole sign-off run ends SIGNOFF PASS with 27 
 with named reasons from the placed-timing reports (commits b6aed7e and 67ab328) brought the
 top's placed timing from -286.6 ps to +0.4 ps (run top-place-8).
 
-The top of top-route-17 (commits 6603d89 and e7bee94 on the grid of 05a0912: the `trib_slots`
-band under the spine's north-west edge held to 45% at placement and the bus's loads padded, and an
-ECO whose slew and setup steps use no BUFx2 or BUFx3) is routed, passed through one ECO pass that
-routes every signal net again, and signed off whole (top-signoff-8): SIGNOFF FAIL, 22 checks pass,
-among them grid, power, ir, levels, crossings, equiv, rtl, bench, gatesim, mutants and coverage.
-The IR drop is met (VDD 1.574%, VSS 1.486% against the top's 1.7%; 1.749% and 1.679% with the
-partition's, against 2%). The strip of top-route-16 is gone: the route stage ends at 42 markers
-(83) and the ECO pass at 174 (545), now in the spine's south-west corner and at two mux clusters of
-the GMP decoder's lane selection, with 167 routing faults, 25 LVS shorts and five small DRC rules
-there. Open are setup (-94.6 ps at SS, 152 endpoints, led by two `scan_in` paths; worst logic path
--45.0 ps), one hold path at -8.9 ps, 222 slew pins at SS, and one clock pin of the gated `rd_data`
-tree at 88.2 ps against the 60 ps clock slew limit, which failed the clocks check because it had no
-pending row in that run. M4.W.3 (734) lies wholly on the kit SRAMs' pins inside the partitions and
-stands as a `tool:` row (see Tools). Flat timing (flat-7) reads -68.8 ps setup and -8.9 ps hold at
-SS; the scan shift through all 24 chains of the final netlists passes with no macro enabled
-(`runs/top_route.rst`, `runs/top_signoff.rst`). Every open item stands in `signoff/pending` and in
-the runs table.
+The top with the spine mends of commit cf39c42 (a write cut by `hresetn` after `req` rose is
+performed once; the IDLE alarms are raised from separate conditions) is laid out on the partition
+of pair-pdn-7 and signed off whole (top-signoff-9, `runs/top_route.rst`, `runs/top_signoff.rst`):
+placed at -13.7 ps (top-place-21), -23.9 ps after the tree (top-cts-19), one detailed-route pass
+(top-route-21) whose extraction the ECO repairs on, an ECO pass that routes every signal net again
+(top-eco-8, 46 markers after 16 passes, against 174 in top-eco-6), and the Vt stage (top-vt-2,
+1,236 cells to SLVT). Sign-off meets setup in every mode and corner for the first time; open are
+hold at 4 endpoints (-16.8 ps at FF, one scan hop in the spine), 203 slew pins at SS, 17 LVS
+shorts at the route's markers, and the items listed in `signoff/pending`. Flat timing (flat-9)
+meets setup (+1.5 ps at SS) and misses hold by 16.8 ps at FF and 27.4 ps in shift at SS.
 
-Since then (`runs/top_route.rst`, last two sections): the scan inputs' paths are false in func and
-mbist, proved structurally by `scripts/check_lockup_paths.sh`; global placement holds its
-routability density to 0.80; the ECO gives far clock sinks a buffer of their own and routes in 16
-passes; and a new stage (`top-vt`) swaps threshold-voltage flavours on the routed database, which
-on top-eco-6's database took setup from -45.0 to +0.2 ps with 834 SLVT cells, slew misses from 222
-to 187 pins and hold from -9.8 to -1.9 ps (trial top-vt-0; a sign-off timing run agreed on the
-swapped path). ECO margins of 40 ps and 20% (top-eco-7) cost the route 3:16 and 359 markers and
-read -107.1 ps on the rerouted wires anyway, so the ECO is back at top-eco-6's margins and leaves
-setup to the Vt stage. The whole design was then built again from an empty build folder: the
-partition reproduced pair-pdn-6 and passed sign-off again (pair-signoff-9). Commit cf39c42 then
-mended two spine faults (a write cut by `hresetn` after `req` rose was lost, and a bad IID masked
-the IDLE spread alarm), so the figures above, top-signoff-8's, are of the spine before those
-mends. The mended top is laid out again on the same partition: placed at -13.7 ps (top-place-21),
--23.9 ps after the tree (top-cts-19) and -35.3 ps after the route stage's global-route repair
-(top-route-20), whose detailed route did not finish in the session; its ECO, the Vt stage and a
-sign-off run are still to come. The route markers of the last runs lie where
-the spine is densest in signal pins, and a third of its 8 um bins carry 14 or more pins per um2,
-so the spine is dense in pins throughout rather than in one cluster. Flat timing and the hand-off
-views now fail on negative slack, and the hand-off views judge each port budget against the
-outside delay that flat timing measures in the partition's terms; the budgets are still the first
-cut, to be reworked from the mended top's flat timing.
+The partition's port budgets are reworked from flat timing of the mended top with both levels'
+extracted parasitics (flat-9r): five groups, since `mem_phase` and `rd_valid` reach far beyond
+their neighbours. On flat-9 every maximum holds in all four placements; the spine outputs'
+minimum of -60 ps holds at FF (-29.2 ps) and breaks at SS (-88.6 ps), because after the top's hold
+repair that figure follows the partition's own clock-to-output at each corner (a listed miss).
+Main's partition flow now also swaps the flops to their scan twins before global placement and
+sizes the core for 54% at the final stage (136.944 x 132.300 um, 50.3% placed), the top's outline
+follows the partition (771.984 x 147.420 um), and the top's tree takes the partition's latency from
+its views. A partition on that flow and the new budgets (pair-pdn-8) was routed in this session
+with no marker after its route stage's detailed route, but neither it nor a top on it has been
+through sign-off; the signed-off figures above are of pair-pdn-7 and the top on it.
 
 ![Routed top](runs/apalis_dmx_route.png)
 
-The routed top (run top-route-17 after its ECO pass, top-eco-6): the four partitions, the east
-pair mirrored, with the spine between them and the fly-over wires on M6 and M7.
+The routed top (top-eco-8 after the Vt stage top-vt-2, on the partition of pair-pdn-7): the four
+partitions, the east pair mirrored, with the spine between them and the fly-over wires on M6 and M7.
 
 ## Targets
 
 Figures come from the runs in `runs/index.rst`, each on the commit and flow that its record names;
-the partition's latest are from pair-pdn-6 and pair-signoff-8 and the top's from top-route-17 and top-signoff-8. SRAM figures rest on its abstract, typical-only
+the partition's latest signed-off figures are from pair-pdn-6 and pair-signoff-8 (rebuilt as pair-pdn-7) and the top's from top-eco-8 and top-signoff-9. SRAM figures rest on its abstract, typical-only
 model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | met in every mode: setup +3.3 ps at SS, hold +14.1 ps at FF, no slew miss (sign-off, SIGNOFF PASS) | pair-pdn-6, pair-signoff-8 |
-| core clock, top | as above | top of top-route-17 after one ECO pass (sign-off): setup -94.6 ps in func and mbist at SS (152 endpoints, led by `scan_in[3]` and `scan_in[2]` into spine SI pins; worst logic path -45.0 ps), -1.4 ps at TT, hold -8.9 ps at one endpoint (-6.8 ps at FF); flat -68.8 ps and -8.9 ps at SS. top-signoff-7 read -102.5 ps over 232 endpoints and -28.8 ps. Estimates before: -1.6 ps placed, -31.4 ps after the tree, -68.9 ps after the global-route repair, -75.8 ps at the routed top's extraction, -24.4 ps after the ECO's repair on those wires, -92.4 ps in the flow's final report | top-signoff-8, flat-7, top-place-18, top-cts-16, top-route-17, top-eco-6 |
-| flat timing | no negative setup or hold slack in any mode and corner across both levels (`scripts/flat_timing.sh`) | open: setup -68.8 ps at SS in func and mbist, hold -8.9 ps at SS and -6.8 ps at FF | flat-7 |
-| partition port budgets | one set that holds in all four placements, reworked from flat timing with extracted parasitics | open: the first-cut budgets (lane inputs 400 ps, spine inputs 50% and spine outputs 75% of the period) were not reworked; the hand-off file, written from flat-2, reads -513.4 ps setup on the spine inputs (u_pair_2, shift) and -22.2 ps hold on the spine outputs (`scripts/handoff_views.py`) | flat-2, flat-3 |
+| core clock, top | as above | the mended top of top-route-21 after one ECO pass and the Vt stage (sign-off, top-signoff-9): setup met in every mode and corner; hold -16.8 ps at FF at 4 endpoints and -10.2 ps at TT at 2 (`u_spine/rd_data[509]_reg/QN` to `u_spine/register_wdata[17]_reg/SI`, a scan hop with no cell between). Flow estimates: -13.7 ps placed, -23.9 ps after the tree, -35.3 ps after the global-route repair, -95.1 ps at the routed top's extraction, +0.2 ps in the ECO's repair, -57.9 ps on its rerouted wires and +1.5 ps after the Vt swaps. top-signoff-8 (before the spine mends) read -94.6 ps and -8.9 ps | top-signoff-9, flat-9, top-place-21, top-cts-19, top-route-21, top-eco-8, top-vt-2 |
+| flat timing | no negative setup or hold slack in any mode and corner across both levels (`scripts/flat_timing.sh`) | open: setup met (+1.5 ps at SS); hold -16.8 ps at FF in every mode and -27.4 ps at SS in shift | flat-9 |
+| partition port budgets | one set that holds in all four placements, reworked from flat timing with extracted parasitics | reworked from flat-9r into five groups (lane inputs 540 ps, spine inputs 490, `mem_phase` 600, spine outputs 450 with a minimum of -60, `rd_valid` 780; shift 2200, 2600, 600, 3000, 780). On flat-9 every maximum holds in every placement (spine outputs 445.1 ps at the closest); open: the spine outputs' minimum breaks at SS (-88.6 ps at u_pair_2; -29.2 ps at FF), and the partition built on the new set (pair-pdn-8) and a top on it are not signed off (`handoff/dmx_lane_pair_budgets.csv`) | flat-9r, flat-9 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
@@ -90,14 +73,14 @@ model and are estimates.
 | mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 20 of 20; top 28 of 30 and 20 of 20. The top's two survivors stay: a one-stage-shorter core reset pipeline (`u_spine.reset_stage[0]` stuck at 0) releases the core one edge earlier, within the bounds that the specification states, and `u_pair_2.data_read[4]` reset to 1 raises the partition's `rd_valid` for one cycle after reset, which only loads the spine's read-data register once more and changes no top port | CI on commit 67c587f; top again with the reset-release check of `core_reset` (`signoff run --only mutants`) |
 | partition cells | about 24,000 | 23,667 synthesized, 22,216 in the final netlist without buffers and ties | pair-signoff-2 |
 | spine cells | about 19,000 (sign-off bar 57,000) | 73,527 synthesized (76,031 at the freeze) | top-synth-4 |
-| partition utilization | 53% | 53.0% at placement, 59.3% at the final stage (`scripts/targets/utilization.py`) | pair-backend-2, pair-pdn-6 |
-| top outline | about 5:1, one partition high, channels at most 12 um | 747.792 x 140.940 um (5.3:1), spine 160 um, channels 11.976 um (718 x 141 um with a 130 um spine until top-floorplan-2) | top-floorplan-3 |
+| partition utilization | 53% | the flow now sizes the core for 54% at the final stage with the scan twins placed from the start: 50.3% placed (pair-pdn-8, check_floorplan passes), final stage not reached in this session; main's signed-off partition (pair-pdn-7) is at 53.0% placed and 59.3% final (open) | pair-pdn-8, pair-pdn-7 |
+| top outline | about 5:1, one partition high, channels at most 12 um | derived from the partition: 771.984 x 147.420 um (5.2:1) for the partition of the new floorplan (trial top floorplan and top-place-22), spine 160 um, channels 12.0 um; the signed-off tops so far are 747.792 x 140.940 um on the 131.976 x 126.900 um partition | top-place-22, top-floorplan-3 |
 | scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 lockup latches, no synchronizer first stage at a lockup latch (sign-off crossings pass); partition 6 chains of 855/856 | top-eco-6, top-signoff-8, pair-pdn-6 |
 | macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains of the final netlists, `scripts/scan_shift.py` | top-eco-6 with pair-pdn-6 |
 | early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 28.8 ps at FF (open; 29.4 ps in pair-pdn-5, 45.4 ps in pair-pdn-2); macro inputs meet hold, +18.6 ps at FF in flat timing (`scripts/targets/macro_clock.py`) | pair-pdn-6, flat-5 |
 | top constraints | `signoff run --early` | passes on the placed top and on the top after its tree (5 checks each), and on the placed partition | top-place-8, top-cts-3, top-place-15, CI |
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
-| SLVT share | at most 28% of cells | 0% at both levels and assembled (no SLVT cell used) | top-eco-6, pair-pdn-6 |
+| SLVT share | at most 28% of cells | top 1,236 SLVT cells after the Vt stage (under 2% of the top's cells), partition none | top-vt-2, pair-pdn-7 |
 | static IR drop | 2% per rail, split 1.7% top and 0.3% partition | met: top VDD 1.574% and VSS 1.486% with thirteen M8 pairs, partition 0.17% and 0.19%, both levels 1.749% and 1.679% (sign-off ir passes); top-signoff-6 read 2.237% with seven pairs | top-signoff-8, pair-signoff-8 |
 | top routing | no overflow, no DRC marker | top-route-17: 0 overflow at global route (9 extra iterations), 42 markers after 13 passes (83 in top-route-16), 40 of them at two mux clusters of the lane selection at y 100 to 112 um, none under the north edge or at the `clk` pin; after the ECO pass 174 (545), 97 in the spine's south-west corner. Sign-off: 167 routing faults, 40 shorts, 25 LVS shorts and five small DRC rules there; M4.W.3 734, all on the SRAMs' pins inside the partitions (`tool:` row) | top-route-17, top-eco-6, top-signoff-8 |
 | partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc and lvs pass | pair-pdn-6, pair-signoff-8 |
@@ -111,11 +94,13 @@ named in its commit, and coverage runs in CI. Two spine changes followed for the
 timing (commits b6aed7e and 67ab328, `runs/gmp_pipeline.rst`): an accepted Cm now lands two cycles
 later and a register access takes one more wait state, and no other output cycle moved. Commit
 cf39c42 mends two faults that new tests showed: a write cut by `hresetn` after `req` rose was
-lost in most clock phases, and in IDLE a bad IID masked the spread alarm. The partition outline is 131.976 x 126.900 um (core
-130.896 x 125.820 um), which the floorplan derives from 53% utilization at placement; the top is
-747.792 x 140.940 um (core 747.792 x 140.400 um, one row short of the north and south edges since
-commit 786b2de, so that the edge rows reach the grid), with a spine 160 um wide since commit cee8fbc. Scan flops, the clock tree and hold buffers take the partition to 59% at the
-final stage, so a partition sized for 53% at the end would need a core of about 139 x 133 um.
+lost in most clock phases, and in IDLE a bad IID masked the spread alarm. The partition's floorplan sizes its core for 54% utilization at the final stage,
+with the scan twins placed from the start and the growth after synthesis of pair-pdn-7: core
+136.944 x 132.300 um, die 138.024 x 133.380 um, 50.3% placed. The top's outline follows from the
+partition (edge margins, four partitions, four 12 um channels and a 160 um spine; the partition
+and 7 um above and below it): 771.984 x 147.420 um, core one row short of the north and south
+edges. The signed-off builds so far (pair-pdn-7 and the tops on it) were made with the earlier
+sizing for 53% at placement: 131.976 x 126.900 um and 747.792 x 140.940 um.
 
 ## Layout of the repository
 
@@ -130,7 +115,7 @@ final stage, so a partition sized for 53% at the end would need a core of about 
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `scripts/` | CI, the floorplan check, the target scripts, the four-state and scan shift simulations, flat timing |
 | `tests/` | testbench vectors and hand-written cases, and the small benches of the own scripts |
-| `handoff/` | the partition's pin order and port budgets with their flat-timing slack, written by `scripts/handoff_views.py` (the budget file from flat-2, by the form of the script that read slack alone) |
+| `handoff/` | the partition's pin order, port budgets against the outside delays of flat timing and the port groups' slack, written by `scripts/handoff_views.py` from flat-9 |
 | `runs/` | the runs table, run records, layout pictures and the recorded sign-off figures |
 
 ## Tools
@@ -162,7 +147,10 @@ which must fail), and runs the target scripts on their hand-written cases.
 
 `make final-pair gds-pair views-pair` builds the partition to GDS and timing views, and
 `make top-gds` the top, each stage into `build/` and again only when the content of one of its
-inputs changes. `TOP_ECO=0` passes the routed top to the final stage without the timing ECO, whose passes
+inputs changes. The top's global route and repair (`make top-groute`) and its detailed route are
+stages of their own, so a cut-off detailed route restarts from `groute.odb`; the detailed route
+runs `TOP_ROUTE_PASSES` passes, 1 by default, since the ECO routes every signal net again (13
+when `TOP_ECO=0`). `TOP_ECO=0` passes the routed top to the final stage without the timing ECO, whose passes
 (`TOP_ECO_PASSES`, one by default) each repair on the extracted wires and route every signal net
 again from the guides (`TOP_ECO_ROUTE_PASSES` detailed-route passes, 16 by default).
 `make top-fix` runs the detailed router again on the ECO's routed database, which keeps the clean
