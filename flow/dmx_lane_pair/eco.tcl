@@ -12,6 +12,10 @@ set_parasitics_estimate
 apply_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+# the route stage's reserve on the vertical layers (flow/dmx_lane_pair/route.tcl says why): at 25%
+# the first pass's incremental route of pair-pdn-8 overflowed again (GRT-0116)
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M5 0.15
 
 # repair margins
 # Everything that eco_repair reads again comes from the margin file beside the mode files.
