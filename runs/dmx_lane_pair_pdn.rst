@@ -790,3 +790,22 @@ constant 373.4 ps (pair-pdn-2's port registers). With pair-pdn-8a's views at 235
 latency against pair-pdn-7's 294.0 ps, every outside delay would have moved by about 59 ps, past
 the new budgets. The view flow now writes the mean latency beside each view, and the tree adds
 79.4 ps to it, the offset at which the budgets were measured.
+
+pair-pdn-8 ran with the five groups (commit 96415f5) at nice 19 beside the top's ECO and CI. Its
+tree stage ended at +5.3 ps of setup and +8.2 ps of hold (pair-pdn-7: +2.6 and +8.1), its views'
+mean latency at 232.3, 180.7 and 150.9 ps (SS, TT, FF). The global route then overflowed::
+
+    M3   412118   183974   44.64%   0 / 2 / 21
+    M5   298350    39058   13.09%   0 / 2 / 44
+    Total                           2 / 4 / 78
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+with all 62 reported regions at x 65 to 90 um, y 35 to 45 um, where lane 1's pin channel meets
+the street, 56 of them vertical. The route stage now keeps 15% of M3 and M5 in reserve (commit
+e0e8d59; placement keeps 25%), and ran again from the tree's database: global route clean, -47.9
+ps of setup and -133.9 ps of hold after its repair on the route's parasitics, no marker after its
+detailed route. The ECO's first pass (-14.4 ps, -79.0 ps of hold at its extraction, 13 inputs
+buffered at their pins, 27,618 nets to route again) stopped the same way in its incremental global
+route, so the ECO takes the same reserve (commit 7c74b57), and the run was started again from the
+ECO at the landing; it had not finished, so no final database, views or sign-off of pair-pdn-8
+exist yet.
