@@ -1237,7 +1237,7 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - scan_out[0] and read-data outputs short of the 780 ps output budget (RSZ-0062); core 136.944 x 132.300 um, 50.2% placed
    * - pair-pdn-8
      - partition, commits 96415f5 to e0e8d59 (five budget groups; route stage's vertical reserve 15%), nice 19
-     - tree +5.3 ps and +8.2 ps; global route overflowed (78 edges in lane 1's pin channel, GRT-0116) and ran again at 15% on M3 and M5; detailed route 0 markers; ECO and later stages still running at the landing
+     - tree +5.3 ps and +8.2 ps; global route overflowed (78 edges in lane 1's pin channel, GRT-0116) and ran again at 15% on M3 and M5; detailed route 0 markers; the ECO stopped the same way (GRT-0116), ran again with the reserve and had not finished at the landing
      - -47.9 after the route stage's repair
      - -47.9
      - -133.9 at global route
