@@ -1273,13 +1273,13 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - every budget maximum holds; spine outputs' minimum -88.6 ps at SS against -60 (-29.2 at FF)
    * - top-signoff-9
      - top, top-vt-2's final database with the partition of pair-pdn-7, -j 8, --record
-     - whole sign-off run (drc, routing and later checks still running when this row was written)
+     - whole sign-off run, SIGNOFF FAIL (22 checks pass; clocks fails only on its pending row, since removed)
      - met in every mode and corner
      - 
      - -16.8 (FF, 4 endpoints), -10.2 (TT)
      - 
      - 
-     - 17 LVS shorts; 203 / 160 / 143 slew pins; clocks fails only on its pending row, which no longer has a miss (row removed); IR, power, crossings, equiv, gatesim pass
+     - 17 LVS shorts; 203 / 160 / 143 slew pins; routing 4 of 17 items; DRC M4.AUX.3 2, M4.W.3 734 (tool: row); IR, power, crossings, equiv, gatesim, mutants pass
    * - top-place-22
      - top, main's flow on pair-pdn-8's early views (outline 771.984 x 147.420 um), nice 19
      - floorplan, global placement, placement (still running at the landing)

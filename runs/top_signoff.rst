@@ -768,3 +768,22 @@ the spine inputs' maximum is ``mem_phase`` alone (the other inputs at most 448.8
 spine outputs' maximum is ``rd_valid`` alone (the others at most 409.1 ps at SS, 331.7 at FF), in
 every placement. The new budgets (``runs/dmx_lane_pair_pdn.rst``, last section) give those two
 ports groups of their own.
+
+Whole sign-off run on the mended top (top-signoff-9) and flat timing (flat-9)
+------------------------------------------------------------------------------
+
+``signoff run signoff/apalis_dmx.toml -j 8 --record`` on top-vt-2's final database with the
+partition of pair-pdn-7 (98 minutes, beside flat-9 with FLAT_JOBS=2 and the partition's run)::
+
+    FAIL  clocks       24 of 25 items passed
+            fail pending/slew/func/TT: nothing fails under the pending row apalis_dmx:clocks:slew/func/TT: remove the row
+    SIGNOFF FAIL apalis_dmx (not signed off): 22 passed; failed: clocks; open: size, routing, drc, lvs, slack, electrical
+
+Setup is met in every mode and corner; hold misses by 16.8 ps at FF at 4 endpoints and 10.2 ps at
+TT at 2, on ``u_spine/rd_data[509]_reg/QN`` to ``u_spine/register_wdata[17]_reg/SI``, a scan hop
+with no cell between the two flops. 203, 160 and 143 pins are over the slew limit at SS, TT and
+FF. LVS finds 17 shorts, routing passes 4 of 17 items and DRC finds M4.AUX.3 twice, all near x 386
+to 392 um in the spine where the ECO route left its markers; M4.W.3 (tried again) reads 734 on the
+SRAMs' pins inside the partitions, as before. The clock-slew row is removed. flat-9 reads setup
++1.5 ps at SS in every mode, hold -16.8 ps at FF and -27.4 ps in shift at SS; the hand-off views
+are written from it (``handoff/``).
