@@ -1012,10 +1012,12 @@ the top achieves by balancing each partition's clock pin against its timing view
        margin. The minimum of -60 ps asks the partition to hold its outputs for 52 ps after its
        mean clock arrival (8 ps of hold uncertainty on top).
    * - ``rd_valid``
-     - 780 ps max, 0 min
-     - 780 ps max, 0 min
-     - 746.7 ps at u_pair_0 at SS: it fans out to the spine's read-data registers. The least was
-       233.9 ps.
+     - 750 ps max, 0 min
+     - 750 ps max, 0 min
+     - 746.7 ps at u_pair_0 at SS: it fans out to the spine's read-data registers (685.0 ps after
+       the top's ECO, flat-9). The margin is small since the partition's own part is short of
+       room: its register is clocked 37.6 ps after the mean and takes 110 ps to the pin, 14.6 ps
+       too long under 780 ps in pair-pdn-8. The least was 233.9 ps.
 
 The partition's clock pin latency is taken from its own timing view at each corner.
 

@@ -39,7 +39,7 @@ input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["rd_valid"]
-output_ns = [0.0, 0.780]
+output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = ["*"]

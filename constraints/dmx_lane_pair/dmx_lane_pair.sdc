@@ -61,25 +61,28 @@ set outside [at_mean_arrival clk]
 #                                                       lockup latch, half a shift cycle late)
 #   mem_phase       564.3 (u_pair_0, SS)   -> 600       564.3  -> 600
 #   spine outputs   409.1 (u_pair_0, SS)   -> 450       2756.9 -> 3000 (scan_out)
-#   rd_valid        746.7 (u_pair_0, SS)   -> 780       746.7  -> 780
+#   rd_valid        746.7 (u_pair_0, SS)   -> 750       746.7  -> 750
 # The least outside delays were 12.5 ps on the lane inputs (FF), 100.4 ps on the spine inputs,
 # 305.3 ps on mem_phase and 233.9 ps on rd_valid, so their minimum stays 0. Into the spine the least
 # was -127.6 ps (u_pair_1's read data, SS) before the top's hold repair on its extracted wires,
 # which then leaves about the partition's own clock-to-output at SS less its 15 ps margin, about
 # -57 ps; so the outputs' minimum is -60 ps: their data may not change within 52 ps of the mean
 # clock arrival (8 ps of hold uncertainty on top).
+# rd_valid keeps only 3.3 ps over flat-9r's figure: inside the partition its register is clocked
+# 37.6 ps after the mean and takes 110 ps to the pin, which left the route stage of pair-pdn-8 at
+# -14.4 ps against 780 and its ECO at -14.6 ps; after the top's ECO, flat-9 read 685.0 ps.
 if {$timing_mode eq "shift"} {
     set lane_input_max 2200.0
     set spine_input_max 2600.0
     set mem_phase_max 600.0
     set spine_output_max 3000.0
-    set rd_valid_max 780.0
+    set rd_valid_max 750.0
 } else {
     set lane_input_max 540.0
     set spine_input_max 490.0
     set mem_phase_max 600.0
     set spine_output_max 450.0
-    set rd_valid_max 780.0
+    set rd_valid_max 750.0
 }
 set lane_input_min 0.0
 set spine_input_min 0.0

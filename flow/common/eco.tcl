@@ -227,6 +227,23 @@ proc eco_incremental_pass {reports pass repair legalizer {route_options {}}} {
   }
   detailed_route -output_drc $reports/eco_drc_pass$pass.rpt -verbose 1 {*}$route_options
   eco_step "detailed route of pass $pass"
+  eco_checkpoint $pass
+}
+
+# A routed pass is saved, so that a session stopped in a later pass can go on from it
+# (ECO_RESUME_PASS, below); the checkpoints are working files of this stage only.
+proc eco_checkpoint {pass} {
+  global block_dir
+  write_db $block_dir/eco_pass$pass.odb
+}
+
+# ECO_RESUME_PASS=N starts the stage from the checkpoint of pass N of a session with the same
+# inputs, which had stopped later; it is a recovery aid for a run by hand and is not stamped.
+proc eco_resume_pass {} {
+  if {[info exists ::env(ECO_RESUME_PASS)] && $::env(ECO_RESUME_PASS) ne ""} {
+    return $::env(ECO_RESUME_PASS)
+  }
+  return 0
 }
 
 # detoured nets
@@ -237,7 +254,11 @@ proc eco_incremental_pass {reports pass repair legalizer {route_options {}}} {
 proc buffer_detours {limit cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set count 0
+  # The loads are all listed before the first buffer goes in, so that no timing update, and with
+  # it no incremental global route of a net half changed, runs between two insertions: in
+  # pair-pdn-8 such an update stopped the detour pass with GRT-0183 (heap underflow in the 3D maze
+  # route) on a net of the third pass.
+  set loads {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $limit} {
       continue
@@ -253,7 +274,12 @@ proc buffer_detours {limit cell} {
     lassign [$driver getAvgXY] found driver_x driver_y
     set x [expr {($load_x + $driver_x) / 2.0 / $dbu}]
     set y [expr {($load_y + $driver_y) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pin -location [list $x $y] \
+    lappend loads [list [get_full_name $pin] [get_full_name $net] $x $y]
+  }
+  set count 0
+  foreach load $loads {
+    lassign $load pin net x y
+    insert_buffer -buffer_cell $cell -net $net -load_pins [get_pins $pin] -location [list $x $y] \
       -buffer_name detour_buffer_$count -net_name detour_net_$count
     incr count
   }
@@ -279,55 +305,63 @@ proc eco_repair {reports} {
   eco_step start
 
   define_process_corner -ext_model_index 0 X
-  read_extracted $reports eco_before
-  eco_step extraction
+  set resume [eco_resume_pass]
+  if {$resume == 0} {
+    read_extracted $reports eco_before
+    eco_step extraction
 
-  # The fillers go back only after the last detailed route, so that the second pass has room
-  # for its buffers.
-  remove_fillers
+    # The fillers go back only after the last detailed route, so that the second pass has room
+    # for its buffers.
+    remove_fillers
 
-  # The switching ports are found with shift's constraints, in which only scan_mode is held.
-  unset_case_analysis [get_ports scan_en]
-  read_sdc [file join [file dirname $sdc_file] shift.sdc]
-  set held_ports [held_input_ports]
-  read_sdc $sdc_file
-  buffer_logic_inputs $held_ports
+    # The switching ports are found with shift's constraints, in which only scan_mode is held.
+    unset_case_analysis [get_ports scan_en]
+    read_sdc [file join [file dirname $sdc_file] shift.sdc]
+    set held_ports [held_input_ports]
+    read_sdc $sdc_file
+    buffer_logic_inputs $held_ports
 
-  global eco_max_wire_length
-  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $eco_max_wire_length
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 15
-  repair_shift_hold
-  repair_timing -setup -repair_tns 100
-  detailed_placement
-  eco_step repair
+    global eco_max_wire_length
+    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $eco_max_wire_length
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin 15
+    repair_shift_hold
+    repair_timing -setup -repair_tns 100
+    detailed_placement
+    eco_step repair
 
-  # every signal wire again
-  # A router patch of only the touched nets read back from the database failed its connectivity
-  # check on kept wires, so every signal net is routed again from a fresh global route.
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
+    # every signal wire again
+    # A router patch of only the touched nets read back from the database failed its connectivity
+    # check on kept wires, so every signal net is routed again from a fresh global route.
+    set routed 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr routed
+      }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr routed
-    }
+    puts "eco: $routed nets to route again"
+    global_route -congestion_report_file $reports/eco_congestion.rpt
+    eco_step "global route"
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    eco_step "detailed route"
+    eco_checkpoint 1
+  } else {
+    # a fresh global route of every net gives the incremental passes their grid; wires are kept
+    puts "eco: resumed from the checkpoint of pass $resume"
+    global_route -congestion_report_file $reports/eco_congestion_resume.rpt
   }
-  puts "eco: $routed nets to route again"
-  global_route -congestion_report_file $reports/eco_congestion.rpt
-  eco_step "global route"
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  eco_step "detailed route"
 
   # incremental passes
   # The fresh route moves the clock arrivals, so slew, hold and setup are repaired again on its
   # own parasitics, and only the nets that each repair touched are routed again. The nets that a
   # pass changes are repaired on estimates, so the next pass repairs them on their wires.
   global eco_passes
-  for {set pass 2} {$pass <= $eco_passes} {incr pass} {
+  for {set pass [expr {max(2, $resume + 1)}]} {$pass <= $eco_passes} {incr pass} {
     read_extracted $reports eco_routed_[expr {$pass - 1}]
     eco_step extraction
     # A pin swap on a routed net leaves it to the placement estimate until the router takes it

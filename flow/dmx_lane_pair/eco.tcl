@@ -4,7 +4,9 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/eco.tcl
 
 read_timing_views
-read_db $block_dir/route.odb
+# ECO_RESUME_PASS (flow/common/eco.tcl) reads the checkpoint of that pass instead
+set eco_resume [eco_resume_pass]
+read_db [expr {$eco_resume > 0 ? "$block_dir/eco_pass$eco_resume.odb" : "$block_dir/route.odb"}]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
