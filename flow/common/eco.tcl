@@ -167,6 +167,28 @@ proc hold_clock_cells {} {
 # inside an incremental global route and the legalizer after it; then every net whose terminals,
 # guides or cells changed loses its wire, and the detailed router routes those nets again while
 # the others keep theirs.
+# global route that goes on where a few edges stay over capacity
+# pair-pdn-9's ECO put in 2,701 hold buffers, and its fresh global route of every net ended with
+# 5 edges one track over in lane 1's pin channel (x 72 to 85 um, y 40 to 42 um), two of them at
+# capacity 0 on the way to an SRAM address pin (GRT-0116), where the route stage had none. The
+# detailed router then has to clear them, and its marker count is what sign-off judges; the
+# congested edges are counted here and named in the report file.
+proc eco_global_route {report args} {
+  file delete -force $report
+  global_route {*}$args -allow_congestion -congestion_report_file $report
+  set edges 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr edges
+      }
+    }
+    close $channel
+  }
+  puts "eco: global route left $edges congested edges ([file tail $report])"
+}
+
 proc eco_incremental_pass {reports pass repair legalizer {route_options {}}} {
   set block [ord::get_db_block]
   lassign [placement_state] places_before terminals_before
@@ -174,7 +196,7 @@ proc eco_incremental_pass {reports pass repair legalizer {route_options {}}} {
   global_route -start_incremental
   uplevel 1 $repair
   uplevel 1 $legalizer
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion_pass$pass.rpt
+  eco_global_route $reports/eco_congestion_pass$pass.rpt -end_incremental
   foreach inst $held_cells {
     $inst setPlacementStatus PLACED
   }
@@ -345,7 +367,7 @@ proc eco_repair {reports} {
       }
     }
     puts "eco: $routed nets to route again"
-    global_route -congestion_report_file $reports/eco_congestion.rpt
+    eco_global_route $reports/eco_congestion.rpt
     eco_step "global route"
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
     eco_step "detailed route"
@@ -353,7 +375,7 @@ proc eco_repair {reports} {
   } else {
     # a fresh global route of every net gives the incremental passes their grid; wires are kept
     puts "eco: resumed from the checkpoint of pass $resume"
-    global_route -congestion_report_file $reports/eco_congestion_resume.rpt
+    eco_global_route $reports/eco_congestion_resume.rpt
   }
 
   # incremental passes
