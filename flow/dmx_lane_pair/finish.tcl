@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_timing_views
-read_db $block_dir/eco.odb
+read_db $block_dir/clock_input.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -22,6 +22,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $block_dir/final.spef
 read_spef $block_dir/final.spef
+# the port budgets' reference register is picked again on the extracted clock arrivals
+read_sdc $sdc_file
 
 # reports
 report_worst_slack -max -digits 1 > $reports/final_timing.txt
