@@ -31,7 +31,7 @@ define stamp
 endef
 
 .PHONY: FORCE synth-pair floorplan-pair global-place-pair place-pair groute-pair abstract-pair ci-pair signoff clean-pair \
-  scan-pair cts-pair route-pair eco-pair clock-input-pair final-pair gds-pair views-pair views-early-pair signoff-pair
+  scan-pair cts-pair route-pair eco-pair final-pair gds-pair views-pair views-early-pair signoff-pair
 
 synth-pair: $(PAIR)/synth.v
 floorplan-pair: $(PAIR)/floorplan.odb
@@ -43,7 +43,6 @@ scan-pair: $(PAIR)/scan.odb
 cts-pair: $(PAIR)/cts.odb
 route-pair: $(PAIR)/route.odb
 eco-pair: $(PAIR)/eco.odb
-clock-input-pair: $(PAIR)/clock_input.odb
 final-pair: $(PAIR)/final.odb
 gds-pair: $(PAIR)/final.gds
 views-pair: $(PAIR)/dmx_lane_pair_slow.lib
@@ -135,18 +134,9 @@ $(PAIR)/eco.odb: $(PAIR)/eco.sha
 	@grep "^eco:" $(PAIR)/logs/eco.log
 	@grep "Total number of violations\|Number of violations" $(PAIR)/logs/eco.log | tail -1
 
-# partition clock input buffer beside the clk pin, on the ECO's routed database
-$(PAIR)/clock_input.sha: $(PAIR)/eco.odb FORCE
-	$(call stamp,$(PAIR)/eco.odb $(PAIR_SDC_FILES) $(PAIR_SETUP) flow/common/eco.tcl flow/dmx_lane_pair/clock_input.tcl)
-
-$(PAIR)/clock_input.odb: $(PAIR)/clock_input.sha
-	BLOCK_DIR=$(PAIR) SDC_FILE=$(PAIR_SDC) $(OPENROAD) flow/dmx_lane_pair/clock_input.tcl > $(PAIR)/logs/clock_input.log 2>&1
-	@grep "^clock_input:\|^eco:" $(PAIR)/logs/clock_input.log
-	@grep "Number of violations" $(PAIR)/logs/clock_input.log | tail -1
-
 # partition final database, DEF, SPEF and layout picture
-$(PAIR)/final.sha: $(PAIR)/clock_input.odb FORCE
-	$(call stamp,$(PAIR)/clock_input.odb $(PAIR_SDC_FILES) $(PAIR_SETUP) flow/dmx_lane_pair/finish.tcl)
+$(PAIR)/final.sha: $(PAIR)/eco.odb FORCE
+	$(call stamp,$(PAIR)/eco.odb $(PAIR_SDC_FILES) $(PAIR_SETUP) flow/dmx_lane_pair/finish.tcl)
 
 $(PAIR)/final.odb: $(PAIR)/final.sha
 	@mkdir -p runs

@@ -1,4 +1,10 @@
-# Lane-pair clock input buffer on the ECO's routed database
+# Lane-pair clock input buffer on the ECO's routed database (a trial; not part of the build)
+#
+# Not in the Makefile: on pair-pdn-9's ECO database it placed the buffer (133.488, 66.690 um), but
+# its detailed route stopped on DRT-1231 at a scan-enable pin far from the change, and after that
+# net's wire was taken off and the router ran again it left 41 markers (runs/dmx_lane_pair_pdn.rst).
+# Run by hand: BLOCK_DIR=build/dmx_lane_pair SDC_FILE=constraints/dmx_lane_pair/func.sdc
+#   openroad -no_init -exit flow/dmx_lane_pair/clock_input.tcl   (writes clock_input.odb)
 #
 # The clk pin lies on the east edge (x 137.9 um, y 66.7 um), and the tree's three roots (the
 # register tree's, the clock gates' and the macro branch's) stand 34 to 67 um west of it. The top's
@@ -104,9 +110,12 @@ for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
     error "clock_input: detailed route failed: $message"
   }
   foreach {all pin} $pins {
-    set pin [string map {\\ {}} $pin]
+    # the database keeps the names' escapes, as the router prints them
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]]
+    }
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
     if {$iterm eq "NULL"} {
       error "clock_input: no pin $pin"

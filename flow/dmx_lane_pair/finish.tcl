@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 
 read_timing_views
-read_db $block_dir/clock_input.odb
+read_db $block_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
