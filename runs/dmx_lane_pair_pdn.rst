@@ -807,5 +807,111 @@ ps of setup and -133.9 ps of hold after its repair on the route's parasitics, no
 detailed route. The ECO's first pass (-14.4 ps, -79.0 ps of hold at its extraction, 13 inputs
 buffered at their pins, 27,618 nets to route again) stopped the same way in its incremental global
 route, so the ECO takes the same reserve (commit 7c74b57), and the run was started again from the
-ECO at the landing; it had not finished, so no final database, views or sign-off of pair-pdn-8
-exist yet.
+ECO at the landing. That session was stopped before the ECO ended.
+
+Started again from the route stage's database (same inputs, eight threads), the ECO repeated its
+figures pass for pass: at extraction -14.4 ps of setup and -79.0 ps of hold, then -99.8 and -14.2
+after the fresh route of every net, -27.2 and +13.2, -14.7 and +14.5, and -14.6 and +14.7 after the
+fourth pass (one endpoint, tns = wns). Its last pass, which buffers loads over 300 ps of slew
+midway, stopped after about a dozen insertions::
+
+    [ERROR GRT-0183] Net net7464: heap underflow during 3D maze routing.
+    [WARNING EST-0165] Exception during parasitic update: GRT-0183.
+    [ERROR EST-0104] inconsistent parasitics state
+
+net7464 is a net made in that session (the route stage's database ends at net4177). The timing
+update that read the next load's slew also updated the parasitics of the nets changed so far by an
+incremental global route, which failed on that net. The pass now lists all its loads before the
+first insertion, so no update runs between two of them, and each ECO pass writes its routed
+database (``eco_pass1.odb`` ...), from which ``ECO_RESUME_PASS`` starts a stopped session again.
+
+The one endpoint left was ``rd_valid``, read on the route stage's database with the ECO's first
+extraction::
+
+    469.7  469.7   clock network delay (propagated)
+     64.8  534.5 v rd_valid_reg/QN (SDFHx1_ASAP7_75t_L)
+     19.5  554.0 ^ _4827_/Y (INVx1_ASAP7_75t_L)
+     25.0  579.1 ^ place230/Y (BUFx6f_ASAP7_75t_L)
+    432.1 1373.2   clock network delay (propagated)        (the mean's reference register)
+   -780.0  565.2   output external delay
+            -14.4   slack (VIOLATED)
+
+The register is clocked 37.6 ps after the mean and the path has only the flop, one inverter (the
+scan flop has only QN) and the port buffer, which the repair did not shorten (scan flops are on
+the don't-use list, so the flop keeps its size). flat-9 read 685.0 ps outside on ``rd_valid`` after the top's ECO and flat-9r
+746.7 ps before it, so the budget moves to 750 ps (commit a247e67), and the partition is built
+again from its floorplan on it (pair-pdn-9).
+
+pair-pdn-9: the partition on the 750 ps ``rd_valid`` budget
+-----------------------------------------------------------
+
+Built again from its floorplan at commit a247e67 (synthesis kept), eight threads. Floorplan,
+placement, scan and tree took 9 minutes; the tree stage ended at +31.5 ps of setup and +7.6 ps of
+hold (pair-pdn-8: +5.3 and +8.2), the macros' early clock at 45.7 ps ahead of their collars at
+FF, and the early views' mean latency at 231.4, 180.2 and 150.6 ps. The route stage's global route
+passed (15% reserve on M3 and M5), read -132.5 ps of setup and -38.4 ps of hold, -67.2 and -37.2
+after its repair, and its detailed route ended with no marker.
+
+The ECO's fresh global route of every net, after 2,701 hold buffers, stopped with GRT-0116 on 5
+edges one track over in lane 1's pin channel (x 72 to 85 um, y 40 to 42 um), two of them at
+capacity 0 on the way to ``u_sram_l1_c1/addr_q[6]``'s SRAM pin. The ECO's global routes now go on
+past such edges and count them (commit 73142a0); the detailed router cleared them (9,784 markers
+in its first pass, 0 after eight). Pass by pass::
+
+    eco_before    -43.1 ps setup   -44.3 ps hold
+    eco_routed_1  -183.5           -31.6    (u_sram_l1_c1's data_q: a 41-load BUFx3 with 483.7 ps on a detoured net)
+    eco_routed_2    -4.1            +4.0
+    eco_routed_3    +1.3           +13.5
+    eco_routed_4    +1.3           +15.0
+    pass 5: 19 loads over 300 ps buffered midway, 51 nets routed again, 0 markers
+
+The detour pass ran to its end with its loads listed first. With ``-allow_congestion``, OpenROAD's
+global route also wrote a copy of its congestion report under a garbled file name in the working
+directory (two such files, removed by hand; not part of the flow's outputs).
+
+The final stage's own report read -23.1 ps (``mem_phase`` to ``phase_q_reg`` with nine hold
+buffers, and ``rd_addr[2]`` to ``u_sram_l1_c1/addr_q[2]_reg``). That session reads the SDC before
+the SPEF, so the register that ``at_mean_arrival`` takes as the budgets' reference is picked on
+no parasitics; read again after the SPEF, the same database reads +1.1 ps (+14.9 and +16.5 ps on
+those two paths). The final stage now reads the SDC again after its extraction. The ECO reads
+the SDC before each extraction too, and its repair file, ``repair.sdc``, still sets the collar
+inputs' repair budget to half the period plus 30 ps (500.6 ps), which is 99.4 ps easier than
+``mem_phase``'s 600 ps budget and 10.6 ps harder than the spine inputs' 490 ps. Both are weaknesses
+of the ECO stage and are not changed here, since either change reruns the partition's ECO.
+
+Final database: 54.55% utilization (target 53 +- 2%, ``scripts/targets/utilization.py``); the
+macros' least lead over their collar's earliest register 51.4 ps at FF (target 45 ps,
+``scripts/targets/macro_clock.py``); the registers on port paths spread to 44.5 ps from their
+mean at SS and 35.4 ps at FF against the own target's 30 ps (``scripts/targets/port_clock.py``);
+views' mean latency 319.1, 260.6 and 226.4 ps at SS, TT and FF (early views 231.4, 180.2, 150.6:
+the ECO's fresh route of the clock nets adds about 88 ps at SS).
+
+Sign-off of that final database (pair-signoff-11, -j 7, not recorded): setup and hold met in
+every mode and corner (slack passes 54 of 54 items), LVS, routing, DRC, crossings, macros, power,
+gatesim and RTL pass; two checks fail:
+
+* electrical: 329.8 ps at ``clkbuf_0_clk/A`` and 321.4 ps at ``clkbuf_regs_0_clk/A`` at SS against
+  320 ps. The clk pin is on the east edge (x 138.0 um) and the three tree roots stand 34 to 67 um
+  west of it, 41.7 fF on the top's BUFx4 port driver.
+* clocks: clock-pin slew at TT 118.3 ps at ``gen_read[0].u_read_data.row[93]_reg/CLK`` (3 of 5,133
+  pins over 60 ps); its clock arrives 358.1 ps late at TT against 269.4 ps at its neighbours, a
+  detour of its leaf wire from the ECO's fresh route of the clock nets.
+
+For the first, a stage between the ECO and the final database puts one BUFx12 beside the clk pin
+to drive the three roots and routes only the two changed nets (``flow/dmx_lane_pair/clock_input.tcl``).
+Its first trials stopped on DRT-1231 (``gen_lane[0].u_lane/write_data[184]_reg/SE`` without an
+access point, a pin at (14.7, 100.2) um, far from the change; eleven nets had lost their wires to
+the incremental route, since the session's full global route again left the 5 congested edges).
+With that pin's net (``scan_enable_leaf_5905``, 71 loads) taken off and the router run again, the
+buffer stood at (133.488, 66.690) um and the route ended with 41 markers, so the stage was taken
+out of the build (commit after 0f9b908) and stays in the tree as a trial; the partition on main is
+pair-pdn-9's ECO database as it was. The clock input buffer belongs in the tree stage, ahead of
+routing, with the leaf-wire detour: both are open (``signoff/pending``).
+
+The final stage was then run again with the SDC read after its extraction (+1.1 ps, +15.0 ps),
+and the whole sign-off run with ``--record`` (pair-signoff-12, -j 8, 30 minutes) repeated
+pair-signoff-11's figures and ended::
+
+    SIGNOFF OPEN dmx_lane_pair (not signed off): 25 passed; open: clocks, electrical
+
+with both open checks on their pending rows.

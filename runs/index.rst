@@ -1282,13 +1282,67 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 17 LVS shorts; 203 / 160 / 143 slew pins; routing 4 of 17 items; DRC M4.AUX.3 2, M4.W.3 734 (tool: row); IR, power, crossings, equiv, gatesim, mutants pass
    * - top-place-22
      - top, main's flow on pair-pdn-8's early views (outline 771.984 x 147.420 um), nice 19
-     - floorplan, global placement, placement (still running at the landing)
+     - floorplan, global placement, placement and scan (finished after the landing)
      - 
      - 
      - 
      - 
      - 
-     - floorplan check passes on a trial floorplan of the same outline
+     - floorplan check passes on a trial floorplan of the same outline; superseded by top-place-23
+   * - pair-pdn-8 (ECO)
+     - partition, pair-pdn-8's ECO again from its route stage, eight threads
+     - ECO passes 1 to 4, then the detour pass stopped (GRT-0183 heap underflow during a timing update between insertions, EST-0104)
+     - -14.6 after pass 4 (``rd_valid`` alone)
+     - -14.6
+     - +14.7
+     - 
+     - 0 after pass 4
+     - ``rd_valid``'s register clocked 37.6 ps after the mean, 110 ps to the pin; budget moved to 750 ps (commit a247e67)
+   * - pair-pdn-9
+     - partition, commits a247e67 and 73142a0 (``rd_valid`` 750 ps; ECO detour loads listed first, passes saved, global routes past congested edges), eight threads, from the floorplan
+     - floorplan to ECO, final, views, GDS
+     - +1.1 (final, SDC read after the SPEF; the stage's own report read -23.1 with the SDC read before it)
+     - 0
+     - +15.0
+     - 5 edges at the ECO's first global route, cleared by the detailed route
+     - 0
+     - tree +31.5 / +7.6; 2,701 hold buffers; 54.55% utilization; macro lead 51.4 ps at FF; port-register spread 44.5 ps (SS); views' latency 319.1, 260.6, 226.4 ps
+   * - pair-signoff-11
+     - partition, pair-pdn-9's final database, -j 7 (not recorded)
+     - whole sign-off run, SIGNOFF FAIL (25 passed; clocks, electrical, and record, since not recorded)
+     - +1.1
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - slew 329.8 ps at ``clkbuf_0_clk/A`` (SS, limit 320); clock-pin slew 118.3 ps at TT at 3 pins (limit 60); 77.668 mW
+   * - pair-signoff-12
+     - partition, pair-pdn-9's final database (final stage run again with the SDC read after the SPEF), -j 8, --record
+     - whole sign-off run, SIGNOFF OPEN (25 passed; clocks and electrical open on their pending rows)
+     - +1.1
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - pair-signoff-11's figures; 77.668 mW; die 18,410 um2; the recorded figures are in runs/signoff.csv
+   * - pair-clock-input-1
+     - partition, trial stage ``flow/dmx_lane_pair/clock_input.tcl`` on pair-pdn-9's ECO database
+     - a BUFx12 beside the clk pin driving the three tree roots, incremental route
+     - -14.4 (stage's view, SDC before the SPEF)
+     - 
+     - -11.5 (same)
+     - 5 edges at its global route
+     - 41
+     - DRT-1231 at ``gen_lane[0].u_lane/write_data[184]_reg/SE`` first; taken out of the build
+   * - top-place-23
+     - top, main's flow on pair-pdn-9's early views (commit a247e67), eight threads
+     - floorplan, global placement, placement and scan (about an hour)
+     - -56.3 (placed)
+     - -180.3
+     - 
+     - 
+     - 
+     - 10,879 spine flops swapped to scan twins; 24 chains, 25 lockup latches; design area 85,032 um2, 75% of the core
 
 Records
 -------
@@ -1301,7 +1355,7 @@ Records
   lane pins on the M5 supply straps.
 * ``dmx_lane_pair_signoff.rst``: the partition's whole sign-off runs (pair-signoff-1 and -2).
 * ``dmx_lane_pair_pdn.rst``: the partition's power grid, scan-enable tree, read-address repair and
-  ECO passes, and the utilization, scan-twin and budget changes (pair-pdn, pair-pdn-2 to pair-pdn-8, pair-signoff-4 to pair-signoff-10).
+  ECO passes, and the utilization, scan-twin and budget changes (pair-pdn, pair-pdn-2 to pair-pdn-9, pair-signoff-4 to pair-signoff-12, pair-clock-input-1).
 * ``top_place.rst``: the top's floorplan, placement, scan and clock-tree runs (top-floorplan-2,
   top-place-1 to 5, top-cts-1) and its route as far as it went.
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of

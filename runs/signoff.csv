@@ -18,15 +18,15 @@ apalis_dmx,wire_length_um,1.23508e+06
 dmx_lane_pair,bench_cycles,20257
 dmx_lane_pair,bench_lane_bits_per_cycle,128
 dmx_lane_pair,bench_march_cycles,2600
-dmx_lane_pair,cell_area_um2,4068.37
-dmx_lane_pair,core_area_um2,16469.3
-dmx_lane_pair,die_area_um2,16747.8
+dmx_lane_pair,cell_area_um2,4180.9
+dmx_lane_pair,core_area_um2,18117.7
+dmx_lane_pair,die_area_um2,18409.6
 dmx_lane_pair,excepted_endpoints,0
 dmx_lane_pair,exceptions,4
-dmx_lane_pair,hold_slack_ns,0.014125
+dmx_lane_pair,hold_slack_ns,0.014292
 dmx_lane_pair,period_ns,0.941176
-dmx_lane_pair,power_mw,77.1411
-dmx_lane_pair,setup_slack_ns,0.003343
+dmx_lane_pair,power_mw,77.6684
+dmx_lane_pair,setup_slack_ns,0.00112
 dmx_lane_pair,synth_cells,23667
 dmx_lane_pair,timed_endpoints,38788
-dmx_lane_pair,wire_length_um,213631
+dmx_lane_pair,wire_length_um,236279

@@ -10,18 +10,22 @@ memory BIST) and a top level (`apalis_dmx`) that holds the spine.
 
 ![Routed lane-pair partition](runs/dmx_lane_pair_route.png)
 
-The routed partition (run pair-pdn-6): eight SRAM macros in four columns hanging from the
+The routed partition (run pair-pdn-9): eight SRAM macros in four columns hanging from the
 south edge, pin channels between facing columns, the 12 um street between the macro rows, the
 lanes' search logic in the north band and the spine-facing strip on the east edge.
 
-**Status: the partition is signed off; the top is not.** The partition of run pair-pdn-6 (M5
-grid, scan-enable tree and a timing ECO in five passes, the last of which buffers detoured nets)
-is main's partition build, and its whole sign-off run ends SIGNOFF PASS with 27 checks
-(pair-signoff-8; rebuilt from an empty build folder as pair-pdn-7 and passed again as pair-signoff-9): setup +3.3 ps at SS and hold +14.1 ps at FF in every mode, no slew miss, IR drop
-0.17% and 0.19% against the partition's 0.3%. Two of its own targets stay open: the utilization
-(59.3% against 53%) and the macros' early clock, whose least lead at FF fell to 28.8 ps against
-45 ps when the ECO routed the macro trunk again; hold at the macro inputs is met
-(`runs/dmx_lane_pair_pdn.rst`). After the RTL freeze at commit c61f222, two spine changes
+**Status: neither level is signed off on main's flow.** Main's partition build is pair-pdn-9:
+the flow with the scan twins placed from the start, the core sized for 54% at the final stage and
+the reworked port budgets (`rd_valid` at 750 ps). Its whole sign-off run (pair-signoff-12,
+`--record`) ends SIGNOFF OPEN with 25 checks passed: it meets setup (+1.1 ps at SS) and hold
+(+14.3 ps at FF) in every mode and corner and passes LVS, routing, DRC, IR, crossings, gate-level
+simulation and the macros' checks, and two checks stay open on the pending list: electrical (the clk
+pin's net, 329.8 ps of slew at a tree root at SS against 320, since the pin is on the east edge
+and the tree's roots stand 34 to 67 um west of it) and clocks (3 register clock pins at 118.3 ps
+at TT against 60, one detoured leaf wire). Its utilization (54.55%) and the macros' early clock
+(51.4 ps at FF) now meet their targets; the port registers' clock spread (44.5 ps against 30) does
+not (`runs/dmx_lane_pair_pdn.rst`). The previous partition, pair-pdn-7 on the first-cut budgets,
+passed whole (pair-signoff-9); the top's figures below are still on it. After the RTL freeze at commit c61f222, two spine changes
 with named reasons from the placed-timing reports (commits b6aed7e and 67ab328) brought the
 top's placed timing from -286.6 ps to +0.4 ps (run top-place-8).
 
@@ -38,15 +42,15 @@ meets setup (+1.5 ps at SS) and misses hold by 16.8 ps at FF and 27.4 ps in shif
 
 The partition's port budgets are reworked from flat timing of the mended top with both levels'
 extracted parasitics (flat-9r): five groups, since `mem_phase` and `rd_valid` reach far beyond
-their neighbours. On flat-9 every maximum holds in all four placements; the spine outputs'
+their neighbours; `rd_valid` then came down from 780 to 750 ps, since the partition's own part
+of that path (a register clocked 37.6 ps after the mean, 110 ps to the pin) missed by 14.6 ps. On flat-9 every maximum holds in all four placements; the spine outputs'
 minimum of -60 ps holds at FF (-29.2 ps) and breaks at SS (-88.6 ps), because after the top's hold
 repair that figure follows the partition's own clock-to-output at each corner (a listed miss).
 Main's partition flow now also swaps the flops to their scan twins before global placement and
 sizes the core for 54% at the final stage (136.944 x 132.300 um, 50.3% placed), the top's outline
 follows the partition (771.984 x 147.420 um), and the top's tree takes the partition's latency from
-its views. A partition on that flow and the new budgets (pair-pdn-8) was routed in this session
-with no marker after its route stage's detailed route, but neither it nor a top on it has been
-through sign-off; the signed-off figures above are of pair-pdn-7 and the top on it.
+its views. The top has been placed on pair-pdn-9's early views (top-place-23, floorplan to scan);
+its tree and route on the final views are still to come.
 
 ![Routed top](runs/apalis_dmx_route.png)
 
@@ -56,15 +60,15 @@ partitions, the east pair mirrored, with the spine between them and the fly-over
 ## Targets
 
 Figures come from the runs in `runs/index.rst`, each on the commit and flow that its record names;
-the partition's latest signed-off figures are from pair-pdn-6 and pair-signoff-8 (rebuilt as pair-pdn-7) and the top's from top-eco-8 and top-signoff-9. SRAM figures rest on its abstract, typical-only
+the partition's figures are from main's build pair-pdn-9 and its sign-off pair-signoff-12 (the last passing partition was pair-pdn-7, pair-signoff-9) and the top's from top-eco-8 and top-signoff-9. SRAM figures rest on its abstract, typical-only
 model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | met in every mode: setup +3.3 ps at SS, hold +14.1 ps at FF, no slew miss (sign-off, SIGNOFF PASS) | pair-pdn-6, pair-signoff-8 |
+| core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | timing met in every mode: setup +1.1 ps at SS, hold +14.3 ps at FF; open: slew 329.8 ps at the clk pin's tree root at SS (limit 320) and clock-pin slew 118.3 ps at TT at 3 registers (limit 60). pair-pdn-7 on the first-cut budgets passed whole (+3.3, +14.1) | pair-pdn-9, pair-signoff-12, pair-signoff-9 |
 | core clock, top | as above | the mended top of top-route-21 after one ECO pass and the Vt stage (sign-off, top-signoff-9): setup met in every mode and corner; hold -16.8 ps at FF at 4 endpoints and -10.2 ps at TT at 2 (`u_spine/rd_data[509]_reg/QN` to `u_spine/register_wdata[17]_reg/SI`, a scan hop with no cell between). Flow estimates: -13.7 ps placed, -23.9 ps after the tree, -35.3 ps after the global-route repair, -95.1 ps at the routed top's extraction, +0.2 ps in the ECO's repair, -57.9 ps on its rerouted wires and +1.5 ps after the Vt swaps. top-signoff-8 (before the spine mends) read -94.6 ps and -8.9 ps | top-signoff-9, flat-9, top-place-21, top-cts-19, top-route-21, top-eco-8, top-vt-2 |
 | flat timing | no negative setup or hold slack in any mode and corner across both levels (`scripts/flat_timing.sh`) | open: setup met (+1.5 ps at SS); hold -16.8 ps at FF in every mode and -27.4 ps at SS in shift | flat-9 |
-| partition port budgets | one set that holds in all four placements, reworked from flat timing with extracted parasitics | reworked from flat-9r into five groups (lane inputs 540 ps, spine inputs 490, `mem_phase` 600, spine outputs 450 with a minimum of -60, `rd_valid` 780; shift 2200, 2600, 600, 3000, 780). On flat-9 every maximum holds in every placement (spine outputs 445.1 ps at the closest); open: the spine outputs' minimum breaks at SS (-88.6 ps at u_pair_2; -29.2 ps at FF), and the partition built on the new set (pair-pdn-8) and a top on it are not signed off (`handoff/dmx_lane_pair_budgets.csv`) | flat-9r, flat-9 |
+| partition port budgets | one set that holds in all four placements, reworked from flat timing with extracted parasitics | reworked from flat-9r into five groups (lane inputs 540 ps, spine inputs 490, `mem_phase` 600, spine outputs 450 with a minimum of -60, `rd_valid` 750; shift 2200, 2600, 600, 3000, 750). On flat-9 (partition of pair-pdn-7) every maximum holds in every placement (spine outputs 445.1 ps at the closest, `rd_valid` 685.0); open: the spine outputs' minimum breaks at SS (-88.6 ps at u_pair_2; -29.2 ps at FF), the partition built on the new set (pair-pdn-9) meets them in its sign-off but fails two other checks, and no top is laid out on it yet (`handoff/dmx_lane_pair_budgets.csv`) | flat-9r, flat-9, pair-signoff-12 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
@@ -73,17 +77,17 @@ model and are estimates.
 | mutants | 26 of 30, 14 of 20 in control logic | partition 29 of 30 and 20 of 20; top 28 of 30 and 20 of 20. The top's two survivors stay: a one-stage-shorter core reset pipeline (`u_spine.reset_stage[0]` stuck at 0) releases the core one edge earlier, within the bounds that the specification states, and `u_pair_2.data_read[4]` reset to 1 raises the partition's `rd_valid` for one cycle after reset, which only loads the spine's read-data register once more and changes no top port | CI on commit 67c587f; top again with the reset-release check of `core_reset` (`signoff run --only mutants`) |
 | partition cells | about 24,000 | 23,667 synthesized, 22,216 in the final netlist without buffers and ties | pair-signoff-2 |
 | spine cells | about 19,000 (sign-off bar 57,000) | 73,527 synthesized (76,031 at the freeze) | top-synth-4 |
-| partition utilization | 53% | the flow now sizes the core for 54% at the final stage with the scan twins placed from the start: 50.3% placed (pair-pdn-8, check_floorplan passes), final stage not reached in this session; main's signed-off partition (pair-pdn-7) is at 53.0% placed and 59.3% final (open) | pair-pdn-8, pair-pdn-7 |
-| top outline | about 5:1, one partition high, channels at most 12 um | derived from the partition: 771.984 x 147.420 um (5.2:1) for the partition of the new floorplan (trial top floorplan and top-place-22), spine 160 um, channels 12.0 um; the signed-off tops so far are 747.792 x 140.940 um on the 131.976 x 126.900 um partition | top-place-22, top-floorplan-3 |
+| partition utilization | 53% | 54.55% at the final stage (`scripts/targets/utilization.py`, 53 +- 2%), 50.2% placed; the core is sized for 54% at the final stage with the scan twins placed from the start (pair-pdn-7 had 59.3%) | pair-pdn-9 |
+| top outline | about 5:1, one partition high, channels at most 12 um | derived from the partition: 771.984 x 147.420 um (5.2:1) for the partition of the new floorplan (trial top floorplan, top-place-22 and top-place-23), spine 160 um, channels 12.0 um; the signed-off tops so far are 747.792 x 140.940 um on the 131.976 x 126.900 um partition | top-place-23, top-floorplan-3 |
 | scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 lockup latches, no synchronizer first stage at a lockup latch (sign-off crossings pass); partition 6 chains of 855/856 | top-eco-6, top-signoff-8, pair-pdn-6 |
 | macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains of the final netlists, `scripts/scan_shift.py` | top-eco-6 with pair-pdn-6 |
-| early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 28.8 ps at FF (open; 29.4 ps in pair-pdn-5, 45.4 ps in pair-pdn-2); macro inputs meet hold, +18.6 ps at FF in flat timing (`scripts/targets/macro_clock.py`) | pair-pdn-6, flat-5 |
+| early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 51.4 ps at FF (u_sram_l1_c3; 28.8 ps in pair-pdn-6), `scripts/targets/macro_clock.py`; macro inputs meet hold in sign-off | pair-pdn-9 |
 | top constraints | `signoff run --early` | passes on the placed top and on the top after its tree (5 checks each), and on the placed partition | top-place-8, top-cts-3, top-place-15, CI |
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
 | SLVT share | at most 28% of cells | top 1,236 SLVT cells after the Vt stage (under 2% of the top's cells), partition none | top-vt-2, pair-pdn-7 |
 | static IR drop | 2% per rail, split 1.7% top and 0.3% partition | met: top VDD 1.574% and VSS 1.486% with thirteen M8 pairs, partition 0.17% and 0.19%, both levels 1.749% and 1.679% (sign-off ir passes); top-signoff-6 read 2.237% with seven pairs | top-signoff-8, pair-signoff-8 |
 | top routing | no overflow, no DRC marker | top-route-17: 0 overflow at global route (9 extra iterations), 42 markers after 13 passes (83 in top-route-16), 40 of them at two mux clusters of the lane selection at y 100 to 112 um, none under the north edge or at the `clk` pin; after the ECO pass 174 (545), 97 in the spine's south-west corner. Sign-off: 167 routing faults, 40 shorts, 25 LVS shorts and five small DRC rules there; M4.W.3 734, all on the SRAMs' pins inside the partitions (`tool:` row) | top-route-17, top-eco-6, top-signoff-8 |
-| partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc and lvs pass | pair-pdn-6, pair-signoff-8 |
+| partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc, routing and lvs pass | pair-pdn-9, pair-signoff-12 |
 
 ## RTL freeze
 
