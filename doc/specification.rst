@@ -1021,6 +1021,12 @@ the top achieves by balancing each partition's clock pin against its timing view
 
 The partition's clock pin latency is taken from its own timing view at each corner.
 
+On the routed top of main's flow with the partition built on these budgets (flat-10: top-eco-9
+and top-vt-3 with pair-pdn-9), three of them break, and each is a listed miss: the ``lane_*``
+inputs reach 551.6 ps outside at u_pair_0 at SS (540 ps), the spine inputs 2,873.1 ps in shift at
+u_pair_3 (2,600 ps), and the spine outputs' minimum is -195.2 ps at u_pair_1 at SS (-60 ps),
+where those outputs miss hold by 12.2 ps in flat timing.
+
 RTL freeze
 ==========
 

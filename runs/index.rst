@@ -1415,6 +1415,33 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 
      - 698 port registers, worst 44.5 ps from their mean at SS; 3 drivers to RVT leave 36.4 ps (share 80%), 36 drivers leave 36.6 ps (share 60%)
+   * - top-signoff-10
+     - top, top-vt-3's final database (``make top-gds``) with the partition of pair-pdn-9, -j 8, --record
+     - whole sign-off run, SIGNOFF FAIL (22 checks pass; routing, lvs and record fail only on pending rows under which nothing failed, since removed; open size, drc, slack, electrical, levels)
+     - +0.8
+     - 
+     - -11.9 (FF, 2 endpoints), -5.6 (TT, 2)
+     - 
+     - 0 routing faults, LVS clean
+     - IR 1.593% VDD at u_pair_2, 1.282% VSS; port skew of clk 24.7 ps at SS (``u_spine/odu_data[959]_reg``, bound 47.1); die 113,806, core 113,389, cell area 12,023 um2 recorded; 165 / 133 / 130 slew pins; M4.W.3 767 (tool: row, all on the nested SRAMs' pins); 339.75 mW
+   * - top-signoff-10b
+     - top, the same database after the pending list lost the rows of lvs, routing, record and drc, ``--only`` runs with their own ``--out``
+     - design, lvs, placement, structure, record; routing and drc
+     - 
+     - 
+     - 
+     - 
+     - 
+     - lvs 7 of 7 and record 4 of 4 pass; routing and drc in the record ``runs/top_signoff.rst``
+   * - flat-10
+     - assembled design, top-eco-9 and top-vt-3 with pair-pdn-9, ``scripts/flat_timing.sh`` (three jobs)
+     - flat timing in every mode at SS and FF, hand-off views
+     - +0.8 (SS)
+     - 0
+     - -12.2 (SS, -675.0 in all), -11.9 (FF)
+     - 
+     - 
+     - SS hold misses at partition outputs into spine registers; budgets: lane_inputs 551.6 ps against 540, spine_inputs shift 2,873.1 against 2,600, spine outputs' minimum -195.2 against -60
 
 Records
 -------
@@ -1433,8 +1460,8 @@ Records
 * ``targets_excerpt.txt`` and ``scan_shift_top_excerpt.txt``: output of the target scripts and of
   the top's shift simulation.
 * ``top_signoff.rst``: the top's first whole sign-off run, flat timing and the hand-off views
-  (top-signoff-1 to top-signoff-9, flat-1 to flat-9, flat-9r), the scan-input setting of equiv and rtl (equiv-2,
-  rtl-2), and the port registers' clock swaps of the Vt stage (pair-port-clock-1).
+  (top-signoff-1 to top-signoff-10, top-signoff-10b, flat-1 to flat-10, flat-9r), the scan-input setting of equiv
+  and rtl (equiv-2, rtl-2), and the port registers' clock swaps of the Vt stage (pair-port-clock-1).
 * ``signoff.csv``: the main figures of the last recorded sign-off run of each level, written by
   ``signoff run --record``.
 * ``spine_area.rst``: the spine's size against its plan (top-synth-1 and top-synth-2).

@@ -2,19 +2,19 @@ name,figure,value
 apalis_dmx,bench_cycles,20257
 apalis_dmx,bench_lane_bits_per_cycle,128
 apalis_dmx,bench_march_cycles,2600
-apalis_dmx,cell_area_um2,12283.5
-apalis_dmx,core_area_um2,104990
-apalis_dmx,die_area_um2,105394
+apalis_dmx,cell_area_um2,12023.4
+apalis_dmx,core_area_um2,113389
+apalis_dmx,die_area_um2,113806
 apalis_dmx,excepted_endpoints,426
 apalis_dmx,exceptions,11
-apalis_dmx,hold_slack_ns,-0.016793
+apalis_dmx,hold_slack_ns,-0.011872
 apalis_dmx,max_delays_ns,0.941176
 apalis_dmx,period_ns,0.941176
-apalis_dmx,power_mw,338.22
-apalis_dmx,setup_slack_ns,0.001477
+apalis_dmx,power_mw,339.749
+apalis_dmx,setup_slack_ns,0.000767
 apalis_dmx,synth_cells,73730
 apalis_dmx,timed_endpoints,82795
-apalis_dmx,wire_length_um,1.23508e+06
+apalis_dmx,wire_length_um,1.22463e+06
 dmx_lane_pair,bench_cycles,20257
 dmx_lane_pair,bench_lane_bits_per_cycle,128
 dmx_lane_pair,bench_march_cycles,2600

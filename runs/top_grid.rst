@@ -147,6 +147,12 @@ edge (VDD at 755 um here). ``make signoff`` and ``make signoff-top`` check the m
 built top's DEF first, and CI runs the check against this die and against the old map, which
 must fail.
 
-Not done or not checked here: the sign-off IR figure of the new map waits for a whole top run
-on main's flow. The estimate's margin is 0.095% (0.66 mV) on VDD, so an increase of the
-partitions' power by about 6% would take VDD over 1.7% again.
+Sign-off read the new map on the routed top of main's flow (top-signoff-10, top-vt-3's final
+database with the partition of pair-pdn-9), and its ir check passes::
+
+    drop/VDD: 1.5933 % (at most 1.7), 11.2 mV at u_pair_2 (549.92, 73.746)
+    drop/VSS: 1.2817 % (at most 1.7), 8.97 mV at u_pair_1 (221.727, 73.746)
+
+The estimate was 0.012% above sign-off on VDD and 0.002% on VSS, at the same points. The margin
+is 0.107% (0.75 mV) on VDD, so an increase of the partitions' power by about 7% would take VDD
+over 1.7% again.

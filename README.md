@@ -25,66 +25,59 @@ and the tree's roots stand 34 to 67 um west of it) and clocks (3 register clock 
 at TT against 60, one detoured leaf wire). Its utilization (54.55%) and the macros' early clock
 (51.4 ps at FF) now meet their targets; the port registers' clock spread (44.5 ps against 30) does
 not (`runs/dmx_lane_pair_pdn.rst`). The previous partition, pair-pdn-7 on the first-cut budgets,
-passed whole (pair-signoff-9); the top's figures below are still on it. After the RTL freeze at commit c61f222, two spine changes
+passed whole (pair-signoff-9). After the RTL freeze at commit c61f222, two spine changes
 with named reasons from the placed-timing reports (commits b6aed7e and 67ab328) brought the
 top's placed timing from -286.6 ps to +0.4 ps (run top-place-8).
 
-The top with the spine mends of commit cf39c42 (a write cut by `hresetn` after `req` rose is
-performed once; the IDLE alarms are raised from separate conditions) is laid out on the partition
-of pair-pdn-7 and signed off whole (top-signoff-9, `runs/top_route.rst`, `runs/top_signoff.rst`):
-placed at -13.7 ps (top-place-21), -23.9 ps after the tree (top-cts-19), one detailed-route pass
-(top-route-21) whose extraction the ECO repairs on, an ECO pass that routes every signal net again
-(top-eco-8, 46 markers after 16 passes, against 174 in top-eco-6), and the Vt stage (top-vt-2,
-1,236 cells to SLVT). Sign-off meets setup in every mode and corner for the first time; open are
-hold at 4 endpoints (-16.8 ps at FF, one scan hop in the spine), 203 slew pins at SS, 17 LVS
-shorts at the route's markers, and the items listed in `signoff/pending`. Flat timing (flat-9)
-meets setup (+1.5 ps at SS) and misses hold by 16.8 ps at FF and 27.4 ps in shift at SS.
+The top of main's flow, with the spine mends of commit cf39c42 (a write cut by `hresetn` after
+`req` rose is performed once; the IDLE alarms are raised from separate conditions), is laid out
+on the final views of pair-pdn-9 and signed off whole (top-signoff-10, `--record`,
+`runs/top_signoff.rst`): placement and scan (top-place-24), the tree at -57.5 ps (top-cts-20),
+global route and repair and one detailed-route pass (top-route-22), an ECO pass that routes all
+91,251 signal nets again to no marker (top-eco-9), and the Vt stage (top-vt-3). That stage first
+swaps the clock drivers of port registers far from their clock's mean, then 1,163 cells to SLVT.
+Sign-off meets setup in every mode and corner (+0.8 ps at SS), the static IR drop (1.593% on VDD
+and 1.282% on VSS against 1.7%, with the bump map that `scripts/bump_map.py` writes from the die and
+`make signoff` checks against the built top), the port registers' clock spread (24.7 ps against
+47.1 ps at SS), routing, LVS, clocks, crossings, equivalence, gate-level simulation and mutants,
+and its figures are recorded in `runs/signoff.csv`. Open on the pending list: hold at 2 endpoints
+(-11.9 ps at FF and -5.6 ps at TT, scan hops in the spine), 165 pins over the slew limit at SS,
+the spine's cell count (65,797 against 57,000), DRC rule M4.W.3 (767 markers, all on the SRAMs'
+pins inside the partitions, a `tool:` row) and the partition's open report. Flat timing (flat-10)
+meets setup (+0.8 ps at SS) and misses hold by 12.2 ps at SS, at partition outputs into spine
+registers, and by 11.9 ps at FF.
 
-The partition's port budgets are reworked from flat timing of the mended top with both levels'
+The partition's port budgets are reworked from flat timing of an earlier top with both levels'
 extracted parasitics (flat-9r): five groups, since `mem_phase` and `rd_valid` reach far beyond
 their neighbours; `rd_valid` then came down from 780 to 750 ps, since the partition's own part
-of that path (a register clocked 37.6 ps after the mean, 110 ps to the pin) missed by 14.6 ps. On flat-9 every maximum holds in all four placements; the spine outputs'
-minimum of -60 ps holds at FF (-29.2 ps) and breaks at SS (-88.6 ps), because after the top's hold
-repair that figure follows the partition's own clock-to-output at each corner (a listed miss).
-Main's partition flow now also swaps the flops to their scan twins before global placement and
-sizes the core for 54% at the final stage (136.944 x 132.300 um, 50.3% placed), the top's outline
-follows the partition (771.984 x 147.420 um), and the top's tree takes the partition's latency from
-its views. The top has been placed on pair-pdn-9's early views (top-place-23, floorplan to scan);
-its tree and route on the final views are still to come.
-
-A clean build of commit 8d5eb05 with `make signoff` (the whole flow of both levels on pair-pdn-9)
-failed the top's sign-off on three items outside the pending list. Its IR drop of VDD read 1.762%
-at `u_pair_3` against 1.7%, because the bump map of `signoff/apalis_dmx.toml` had not followed the
-die to 771.984 um: `scripts/bump_map.py` now writes the map from the die and `make signoff` checks
-it against the built top, and on main's floorplan the own estimate reads 1.605% (VDD) and 1.284%
-(VSS) with it, against 1.757% with the old map (top-ir-3, `runs/top_grid.rst`). One `odu_data`
-register's clock lay 48.6 ps from the port registers' mean at SS against 47.1 ps, behind the one
-far-sink clock buffer that the ECO put in: the Vt stage now swaps the clock drivers of a port
-register more than 37.6 ps from its clock's mean, up the tree one round at a time, and on the
-routed top of main's flow (top-eco-9, top-vt-3) three swaps took that register from 58.7 to
-34.7 ps on the flow's own extraction (`runs/top_signoff.rst`); sign-off has not read it yet. Its die, core and cell areas
-differ from `runs/signoff.csv`, which still holds top-signoff-9's figures on the old die; those
-three record items are on the pending list until the top of main's flow is signed off whole with
-`--record`.
+of that path (a register clocked 37.6 ps after the mean, 110 ps to the pin) missed by 14.6 ps. On
+the top of main's flow (flat-10) three of them break, each a listed miss: the lane inputs reach
+551.6 ps outside against 540, the spine inputs 2,873.1 ps in shift against 2,600, and the spine
+outputs' minimum of -60 ps is -195.2 ps at SS, where those outputs miss hold by 12.2 ps; after the
+top's hold repair that minimum follows the partition's own clock-to-output at each corner.
+Main's partition flow swaps the flops to their scan twins before global placement and sizes the
+core for 54% at the final stage (136.944 x 132.300 um, 50.3% placed), the top's outline follows
+the partition (771.984 x 147.420 um), and the top's tree takes the partition's latency from its
+views.
 
 ![Routed top](runs/apalis_dmx_route.png)
 
 The routed top of main's flow (top-eco-9 after the Vt stage top-vt-3, on the partition of
-pair-pdn-9, not yet signed off): the four partitions, the east pair mirrored, with the spine
+pair-pdn-9, signed off in top-signoff-10 with the items above open): the four partitions, the east pair mirrored, with the spine
 between them and the fly-over wires on M6 and M7.
 
 ## Targets
 
 Figures come from the runs in `runs/index.rst`, each on the commit and flow that its record names;
-the partition's figures are from main's build pair-pdn-9 and its sign-off pair-signoff-12 (the last passing partition was pair-pdn-7, pair-signoff-9) and the top's from top-eco-8 and top-signoff-9. SRAM figures rest on its abstract, typical-only
+the partition's figures are from main's build pair-pdn-9 and its sign-off pair-signoff-12 (the last passing partition was pair-pdn-7, pair-signoff-9) and the top's from top-eco-9, top-vt-3 and top-signoff-10. SRAM figures rest on its abstract, typical-only
 model and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.176 ps at SS, 28 ps setup uncertainty, every mode | timing met in every mode: setup +1.1 ps at SS, hold +14.3 ps at FF; open: slew 329.8 ps at the clk pin's tree root at SS (limit 320) and clock-pin slew 118.3 ps at TT at 3 registers (limit 60). pair-pdn-7 on the first-cut budgets passed whole (+3.3, +14.1) | pair-pdn-9, pair-signoff-12, pair-signoff-9 |
-| core clock, top | as above | the mended top of top-route-21 after one ECO pass and the Vt stage (sign-off, top-signoff-9): setup met in every mode and corner; hold -16.8 ps at FF at 4 endpoints and -10.2 ps at TT at 2 (`u_spine/rd_data[509]_reg/QN` to `u_spine/register_wdata[17]_reg/SI`, a scan hop with no cell between). Flow estimates: -13.7 ps placed, -23.9 ps after the tree, -35.3 ps after the global-route repair, -95.1 ps at the routed top's extraction, +0.2 ps in the ECO's repair, -57.9 ps on its rerouted wires and +1.5 ps after the Vt swaps. top-signoff-8 (before the spine mends) read -94.6 ps and -8.9 ps | top-signoff-9, flat-9, top-place-21, top-cts-19, top-route-21, top-eco-8, top-vt-2 |
-| flat timing | no negative setup or hold slack in any mode and corner across both levels (`scripts/flat_timing.sh`) | open: setup met (+1.5 ps at SS); hold -16.8 ps at FF in every mode and -27.4 ps at SS in shift | flat-9 |
-| partition port budgets | one set that holds in all four placements, reworked from flat timing with extracted parasitics | reworked from flat-9r into five groups (lane inputs 540 ps, spine inputs 490, `mem_phase` 600, spine outputs 450 with a minimum of -60, `rd_valid` 750; shift 2200, 2600, 600, 3000, 750). On flat-9 (partition of pair-pdn-7) every maximum holds in every placement (spine outputs 445.1 ps at the closest, `rd_valid` 685.0); open: the spine outputs' minimum breaks at SS (-88.6 ps at u_pair_2; -29.2 ps at FF), the partition built on the new set (pair-pdn-9) meets them in its sign-off but fails two other checks, and no top is laid out on it yet (`handoff/dmx_lane_pair_budgets.csv`) | flat-9r, flat-9, pair-signoff-12 |
+| core clock, top | as above | the top of main's flow on pair-pdn-9 after one ECO pass and the Vt stage (sign-off, top-signoff-10): setup met in every mode and corner (+0.8 ps at SS); hold met at SS and missed at FF by 11.9 ps at 2 endpoints and at TT by 5.6 ps at 2 (`u_spine/rd_data[444]_reg/QN` to `u_spine/u_ts_demux/slot_written[107]_reg/SI` and `u_spine/out_tag[3]_reg/QN` to `u_spine/odu_data[627]_reg/SI`, scan hops in the spine). Flow estimates: -57.5 ps after the tree, -64.1 ps after the global-route repair, -127.0 ps on the ECO's rerouted wires and +0.8 ps (hold -14.0 ps) after the Vt swaps | top-signoff-10, flat-10, top-place-24, top-cts-20, top-route-22, top-eco-9, top-vt-3 |
+| flat timing | no negative setup or hold slack in any mode and corner across both levels (`scripts/flat_timing.sh`) | open: setup met (+0.8 ps at SS); hold -12.2 ps at SS in every mode (partition outputs into spine registers, -675.0 ps in all) and -11.9 ps at FF (2 endpoints, a scan hop in the spine) | flat-10 |
+| partition port budgets | one set that holds in all four placements, reworked from flat timing with extracted parasitics | reworked from flat-9r into five groups (lane inputs 540 ps, spine inputs 490, `mem_phase` 600, spine outputs 450 with a minimum of -60, `rd_valid` 750; shift 2200, 2600, 600, 3000, 750). Open on the top of main's flow with pair-pdn-9 (flat-10): lane inputs 551.6 ps outside at u_pair_0 at SS, spine inputs 2,873.1 ps in shift at u_pair_3, and the spine outputs' minimum -195.2 ps at SS at u_pair_1; `mem_phase` (537.4 ps), spine outputs' maximum (445.1 ps) and `rd_valid` (694.9 ps) hold (`handoff/dmx_lane_pair_budgets.csv`) | flat-9r, flat-10, pair-signoff-12 |
 | throughput | 128 bits per lane per cycle | 128 (`FIGURE lane_bits_per_cycle`) | bench, workload |
 | skew absorbed | at least 400 ns (425 words) | 425 words pass; buffer 512 words (481.9 ns), alarm above 480 | bench, skew_limit |
 | read latency | at most 8 cycles from read-address issue | 7 cycles, all eight lanes in one cycle (`scripts/targets/read_latency.py`) | workload |
@@ -94,15 +87,15 @@ model and are estimates.
 | partition cells | about 24,000 | 23,667 synthesized, 22,216 in the final netlist without buffers and ties | pair-signoff-2 |
 | spine cells | about 19,000 (sign-off bar 57,000) | 73,527 synthesized (76,031 at the freeze) | top-synth-4 |
 | partition utilization | 53% | 54.55% at the final stage (`scripts/targets/utilization.py`, 53 +- 2%), 50.2% placed; the core is sized for 54% at the final stage with the scan twins placed from the start (pair-pdn-7 had 59.3%) | pair-pdn-9 |
-| top outline | about 5:1, one partition high, channels at most 12 um | derived from the partition: 771.984 x 147.420 um (5.2:1) for the partition of the new floorplan (trial top floorplan, top-place-22 and top-place-23), spine 160 um, channels 12.0 um; the signed-off tops so far are 747.792 x 140.940 um on the 131.976 x 126.900 um partition | top-place-23, top-floorplan-3 |
-| scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 lockup latches, no synchronizer first stage at a lockup latch (sign-off crossings pass); partition 6 chains of 855/856 | top-eco-6, top-signoff-8, pair-pdn-6 |
-| macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains of the final netlists, `scripts/scan_shift.py` | top-eco-6 with pair-pdn-6 |
+| top outline | about 5:1, one partition high, channels at most 12 um | derived from the partition: 771.984 x 147.420 um (5.2:1), spine 160 um, channels 12.0 um; signed off in top-signoff-10 | top-place-24, top-signoff-10 |
+| scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 lockup latches, no synchronizer first stage at a lockup latch (sign-off crossings pass); partition 6 chains of 855/856 | top-vt-3, top-signoff-10, pair-pdn-9 |
+| macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains of the final netlists, `scripts/scan_shift.py` | top-vt-3 with pair-pdn-9 |
 | early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 51.4 ps at FF (u_sram_l1_c3; 28.8 ps in pair-pdn-6), `scripts/targets/macro_clock.py`; macro inputs meet hold in sign-off | pair-pdn-9 |
 | top constraints | `signoff run --early` | passes on the placed top and on the top after its tree (5 checks each), and on the placed partition | top-place-8, top-cts-3, top-place-15, CI |
 | four-state reset | no unknown control output after reset | passes; fails with either reset left out (`scripts/xcheck.sh`) | CI |
-| SLVT share | at most 28% of cells | top 1,236 SLVT cells after the Vt stage (under 2% of the top's cells), partition none | top-vt-2, pair-pdn-7 |
-| static IR drop | 2% per rail, split 1.7% top and 0.3% partition | top of main's flow: not yet signed off; a clean build of commit 8d5eb05 read 1.762% (VDD) with the bump map of the old die, and the own estimate with the map of the 771.984 um die reads 1.605% and 1.284% (1.757% with the old map). Partition 0.17% and 0.19%. The top on pair-pdn-7 read 1.574% and 1.486% (sign-off ir passed) | top-ir-3, top-signoff-8, pair-signoff-8 |
-| top routing | no overflow, no DRC marker | top-route-17: 0 overflow at global route (9 extra iterations), 42 markers after 13 passes (83 in top-route-16), 40 of them at two mux clusters of the lane selection at y 100 to 112 um, none under the north edge or at the `clk` pin; after the ECO pass 174 (545), 97 in the spine's south-west corner. Sign-off: 167 routing faults, 40 shorts, 25 LVS shorts and five small DRC rules there; M4.W.3 734, all on the SRAMs' pins inside the partitions (`tool:` row) | top-route-17, top-eco-6, top-signoff-8 |
+| SLVT share | at most 28% of cells | top 1.31% of its cells (1,163 SLVT cells after the Vt stage), assembled 0.55%, partition none (`scripts/targets/slvt_share.py`) | top-vt-3, pair-pdn-9 |
+| static IR drop | 2% per rail, split 1.7% top and 0.3% partition | top 1.593% (VDD, 11.2 mV at u_pair_2) and 1.282% (VSS), sign-off ir passes; the own estimate on the floorplan read 1.605% and 1.284%. Partition 0.17% and 0.19%; both levels 1.773% and 1.472% | top-signoff-10, top-ir-3, pair-signoff-8 |
+| top routing | no overflow, no DRC marker | 0 overflow at global route (after extra iterations, top-route-22); the ECO pass routes all 91,251 signal nets again to 0 markers (16 passes, top-eco-9). Sign-off routing and LVS pass; DRC finds only M4.W.3 (767, all on the SRAMs' pins inside the partitions, `tool:` row) | top-route-22, top-eco-9, top-signoff-10 |
 | partition routing | no DRC marker, LVS clean | 0 markers; sign-off drc, routing and lvs pass | pair-pdn-9, pair-signoff-12 |
 
 ## RTL freeze
@@ -135,7 +128,7 @@ sizing for 53% at placement: 131.976 x 126.900 um and 747.792 x 140.940 um.
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `scripts/` | CI, the floorplan check, the target scripts, the four-state and scan shift simulations, flat timing |
 | `tests/` | testbench vectors and hand-written cases, and the small benches of the own scripts |
-| `handoff/` | the partition's pin order, port budgets against the outside delays of flat timing and the port groups' slack, written by `scripts/handoff_views.py` from flat-9 |
+| `handoff/` | the partition's pin order, port budgets against the outside delays of flat timing and the port groups' slack, written by `scripts/handoff_views.py` from flat-10 |
 | `runs/` | the runs table, run records, layout pictures and the recorded sign-off figures |
 
 ## Tools
