@@ -1432,7 +1432,7 @@ that includes the SRAM rests on its abstract, typical-only model and is an estim
      - 
      - 
      - 
-     - lvs 7 of 7 and record 4 of 4 pass; routing and drc in the record ``runs/top_signoff.rst``
+     - lvs 7 of 7, record 4 of 4 and routing 6 of 6 pass; drc open only on the M4.W.3 ``tool:`` row (767 markers, the same draw)
    * - flat-10
      - assembled design, top-eco-9 and top-vt-3 with pair-pdn-9, ``scripts/flat_timing.sh`` (three jobs)
      - flat timing in every mode at SS and FF, hand-off views
