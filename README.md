@@ -31,7 +31,7 @@ top's placed timing from -286.6 ps to +0.4 ps (run top-place-8).
 
 The top of main's flow, with the spine mends of commit cf39c42 (a write cut by `hresetn` after
 `req` rose is performed once; the IDLE alarms are raised from separate conditions), is laid out
-on the final views of pair-pdn-9 and signed off whole (top-signoff-10, `--record`,
+on the final views of pair-pdn-9 and run through the whole sign-off (top-signoff-10, `--record`,
 `runs/top_signoff.rst`): placement and scan (top-place-24), the tree at -57.5 ps (top-cts-20),
 global route and repair and one detailed-route pass (top-route-22), an ECO pass that routes all
 91,251 signal nets again to no marker (top-eco-9), and the Vt stage (top-vt-3). That stage first
@@ -63,8 +63,9 @@ views.
 ![Routed top](runs/apalis_dmx_route.png)
 
 The routed top of main's flow (top-eco-9 after the Vt stage top-vt-3, on the partition of
-pair-pdn-9, signed off in top-signoff-10 with the items above open): the four partitions, the east pair mirrored, with the spine
-between them and the fly-over wires on M6 and M7.
+pair-pdn-9, judged by the whole sign-off run top-signoff-10 with the items above open): the four
+partitions, the east pair mirrored, with the spine between them and the fly-over wires on M6 and
+M7.
 
 ## Targets
 
@@ -87,7 +88,7 @@ model and are estimates.
 | partition cells | about 24,000 | 23,667 synthesized, 22,216 in the final netlist without buffers and ties | pair-signoff-2 |
 | spine cells | about 19,000 (sign-off bar 57,000) | 73,527 synthesized (76,031 at the freeze) | top-synth-4 |
 | partition utilization | 53% | 54.55% at the final stage (`scripts/targets/utilization.py`, 53 +- 2%), 50.2% placed; the core is sized for 54% at the final stage with the scan twins placed from the start (pair-pdn-7 had 59.3%) | pair-pdn-9 |
-| top outline | about 5:1, one partition high, channels at most 12 um | derived from the partition: 771.984 x 147.420 um (5.2:1), spine 160 um, channels 12.0 um; signed off in top-signoff-10 | top-place-24, top-signoff-10 |
+| top outline | about 5:1, one partition high, channels at most 12 um | derived from the partition: 771.984 x 147.420 um (5.2:1), spine 160 um, channels 12.0 um; judged whole by sign-off in top-signoff-10 | top-place-24, top-signoff-10 |
 | scan | 24 chains at the top, balanced within 10% | 24 chains of 1,307 to 1,310 flops in the final netlist (0.23%), 25 lockup latches, no synchronizer first stage at a lockup latch (sign-off crossings pass); partition 6 chains of 855/856 | top-vt-3, top-signoff-10, pair-pdn-9 |
 | macros off in shift | no `ce_in` while `scan_en` | none of the 32 macros during a shift through all 24 top chains of the final netlists, `scripts/scan_shift.py` | top-vt-3 with pair-pdn-9 |
 | early macro clock | at least 45 ps ahead of the collar registers at FF | least lead over a collar's earliest register 51.4 ps at FF (u_sram_l1_c3; 28.8 ps in pair-pdn-6), `scripts/targets/macro_clock.py`; macro inputs meet hold in sign-off | pair-pdn-9 |
